@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl : scan chains stitched by location
+# scan_stitch.tcl : scan chains stitched by clock gate and location
 # ---------------------------------------------------------------------------
 # SCAN_CHAINS lists each clock with its number of chains, for example
 # "clk 5 hclk 1"; chains are numbered in that order.
@@ -109,10 +109,13 @@ utl::info FLW 949 "[dict size $reset_set] scan flops are set by reset"
 # ===========================================================================
 # Chains of equal length per clock
 # ===========================================================================
-# Each chain takes a band of flops parallel to the edge that holds the scan
-# ports (SCAN_PORT_EDGE). It runs away from that edge through one half of the
-# band and back through the other, in columns of 2.7 um walked up and down in
-# turn, so that it starts and ends near its ports.
+# Flops under one clock gate are stitched one after another, since a scan
+# hop between two gates' branches shares little of its clock path and the
+# derate then fails its hold. Stitched by location alone, 2,943 of the
+# lane's 8,106 hops crossed gates and took most of its 3,945 hold buffers
+# (run lane_route_5). Each gate's flops are walked in rows of 2.7 um, the
+# gates in order of their centre across the port edge, and the sequence is
+# cut into chains of equal length.
 #
 # A synchronizer's second stage directly follows its first, so the first
 # stage feeds nothing but the second and never ends a chain. The first stage
@@ -140,50 +143,45 @@ proc data_followers {inst} {
     return $followers
 }
 
-# Units in walking order: away from the port edge in columns, alternating
-proc walk {units column_width outward} {
-    set keyed {}
-    foreach unit $units {
-        lassign $unit along across
-        set column [expr {$along / $column_width}]
-        set across_key [expr {$column % 2 ? -$across : $across}]
-        lappend keyed [list [expr {$outward ? -$column : $column}] $across_key $unit]
+# Clock gate that drives a flop, or the root
+proc clock_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
     }
+    return ""
+}
+
+# Units of one gate in rows across the port direction, each row walked
+# towards the other end in turn, starting at the corner nearest to {from}
+proc serpentine {units row_height from} {
+    set rows {}
+    foreach unit $units {
+        dict lappend rows [expr {[lindex $unit 1] / $row_height}] $unit
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    lassign $from from_along from_across
+    if {abs([lindex $keys 0] * $row_height - $from_across) > abs([lindex $keys end] * $row_height - $from_across)} {
+        set keys [lreverse $keys]
+    }
+    set first_row [lsort -integer -index 0 [dict get $rows [lindex $keys 0]]]
+    set forward [expr {abs([lindex $first_row 0 0] - $from_along) <= abs([lindex $first_row end 0] - $from_along)}]
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+    foreach key $keys {
+        set row [lsort -integer -index 0 [dict get $rows $key]]
+        if {!$forward} {
+            set row [lreverse $row]
+        }
+        lappend ordered {*}$row
+        set forward [expr {!$forward}]
     }
     return $ordered
 }
 
-# The unit that reset sets and that adds the least wire ends the chain. The
-# hop from the old last unit counts twice, since scan_out then leaves from
-# the new end. Each unit is {x y flops}, in any frame that keeps distances.
+# Manhattan distance of two units {along across flops}
 proc distance {first second} {
     expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
-
-proc end_unit {units reset_set} {
-    set last [expr {[llength $units] - 1}]
-    set best -1
-    set best_cost 0
-    for {set index 0} {$index <= $last} {incr index} {
-        set unit [lindex $units $index]
-        if {![dict exists $reset_set [lindex $unit 2 end]]} {
-            continue
-        }
-        set cost [expr {2 * [distance [lindex $units $last] $unit]}]
-        if {$index > 0 && $index < $last} {
-            set before [lindex $units [expr {$index - 1}]]
-            set after [lindex $units [expr {$index + 1}]]
-            set cost [expr {$cost + [distance $before $after] - [distance $before $unit] - [distance $unit $after]}]
-        }
-        if {$best < 0 || $cost < $best_cost} {
-            set best $index
-            set best_cost $cost
-        }
-    }
-    return $best
 }
 
 set column_width [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
@@ -230,35 +228,82 @@ foreach {clock count} $::env(SCAN_CHAINS) {
             south { lappend units [list [expr {-$y}] $x $flops_of_unit] }
         }
     }
-    set units [lsort -integer -index 1 $units]
 
-    # Bands of equal flop count across the port edge, then the U inside each
-    set total [dict size $members]
-    set band {}
+    # Each chain ends on a flop that reset sets. Gated flops seldom have
+    # one, so ungated units that reset sets are kept aside, the one nearest
+    # to the port edge in each of as many slices across it as there are
+    # chains, and each chain ends on the one nearest to its last flop.
+    set gates {}
+    set candidates {}
+    foreach unit $units {
+        set gate [clock_gate [$block findInst [lindex $unit 2 0]]]
+        if {$gate eq "" && [dict exists $reset_set [lindex $unit 2 end]]} {
+            lappend candidates $unit
+        }
+        dict lappend gates $gate $unit
+    }
+    if {[llength $candidates] < $count} {
+        utl::error FLW 950 "$clock has [llength $candidates] ungated flops that reset sets for $count chains"
+    }
+    set candidates [lsort -integer -index 1 $candidates]
+    set reserve {}
+    for {set slice 0} {$slice < $count} {incr slice} {
+        set first [expr {$slice * [llength $candidates] / $count}]
+        set last [expr {($slice + 1) * [llength $candidates] / $count - 1}]
+        lappend reserve [lindex [lsort -integer -decreasing -index 0 [lrange $candidates $first $last]] 0]
+    }
+    foreach unit $reserve {
+        set gate_units [dict get $gates ""]
+        set index [lsearch -exact $gate_units $unit]
+        dict set gates "" [lreplace $gate_units $index $index]
+    }
+
+    # Gates in order of their centre across the port edge
+    set centres {}
+    dict for {gate gate_units} $gates {
+        set sum 0
+        foreach unit $gate_units {
+            incr sum [lindex $unit 1]
+        }
+        lappend centres [list $gate [expr {$sum / [llength $gate_units]}]]
+    }
+    set ordered {}
+    set from {0 0}
+    foreach entry [lsort -integer -index 1 $centres] {
+        set walked [serpentine [dict get $gates [lindex $entry 0]] $column_width $from]
+        lappend ordered {*}$walked
+        set from [lrange [lindex $walked end] 0 1]
+    }
+
+    # Cut into chains of equal flop count
+    set total 0
+    foreach unit $ordered {
+        incr total [llength [lindex $unit 2]]
+    }
+    set chain_units {}
     set done 0
     set chain 0
-    foreach unit $units {
-        lappend band $unit
+    foreach unit $ordered {
+        lappend chain_units $unit
         incr done [llength [lindex $unit 2]]
         if {($chain < $count - 1 && $done >= round(($chain + 1) * double($total) / $count)) ||
             $done == $total} {
-            set half [expr {[llength $band] / 2}]
-            set ordered [concat [walk [lrange $band $half end] $column_width 1] \
-                                [walk [lrange $band 0 [expr {$half - 1}]] $column_width 0]]
-
-            set last [end_unit $ordered $reset_set]
-            if {$last < 0} {
-                utl::error FLW 950 "chain [llength $chain_lists] on $clock holds no flop that reset sets"
+            set best 0
+            for {set index 1} {$index < [llength $reserve]} {incr index} {
+                if {[distance [lindex $chain_units end] [lindex $reserve $index]] <
+                    [distance [lindex $chain_units end] [lindex $reserve $best]]} {
+                    set best $index
+                }
             }
-            lappend ordered [lindex $ordered $last]
-            set ordered [lreplace $ordered $last $last]
+            lappend chain_units [lindex $reserve $best]
+            set reserve [lreplace $reserve $best $best]
 
             set chain_flops {}
-            foreach unit $ordered {
-                lappend chain_flops {*}[lindex $unit 2]
+            foreach entry $chain_units {
+                lappend chain_flops {*}[lindex $entry 2]
             }
             lappend chain_lists $chain_flops
-            set band {}
+            set chain_units {}
             incr chain
         }
     }
@@ -289,8 +334,15 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $total_chains} {incr chain} {
     set members [lindex $chain_lists $chain]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_gate ""
+    set gate_hops 0
     foreach name $members {
         set inst [$block findInst $name]
+        set gate [clock_gate $inst]
+        if {$name ne [lindex $members 0] && $gate ne $previous_gate} {
+            incr gate_hops
+        }
+        set previous_gate $gate
         [$inst findITerm SI] connect $previous
         set previous [output_net $block $inst]
     }
@@ -329,9 +381,10 @@ for {set chain 0} {$chain < $total_chains} {incr chain} {
     }
 
     set after_reset [expr {![dict get $reset_set [lindex $members end]]}]
-    puts $report "chain $chain length [llength $members] first [lindex $members 0] last [lindex $members end]\
-        out_after_reset $after_reset"
-    utl::info FLW 942 "scan chain $chain: [llength $members] flops, scan_out $after_reset after reset"
+    puts $report "chain $chain length [llength $members] gate_hops $gate_hops first [lindex $members 0]\
+        last [lindex $members end] out_after_reset $after_reset"
+    utl::info FLW 942 "scan chain $chain: [llength $members] flops, $gate_hops hops between gates,\
+        scan_out $after_reset after reset"
 }
 close $report
 
