@@ -21,24 +21,28 @@ proc sjt_eco_slack {} {
 }
 
 lassign [sjt_eco_slack] setup_before hold_before
+set slew_before [sta::max_slew_violation_count]
 set figures [open $::env(REPORTS_DIR)/5_3_eco.txt w]
 puts $figures [format "%-28s %.1f" setup_wns_slow_before_ps $setup_before]
 puts $figures [format "%-28s %.1f" hold_wns_fast_before_ps $hold_before]
+puts $figures [format "%-28s %d" slew_violations_before $slew_before]
 
 # ===========================================================================
 # Repair
 # ===========================================================================
-# Only a design that misses timing on extracted parasitics is touched. New
-# and resized cells are legalized around locked neighbours, and the nets on
-# their pins are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
+# Only a design that misses timing or slew on extracted parasitics is
+# touched. New and resized cells are legalized around locked neighbours, and
+# the nets on their pins are routed again.
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
+    # Parasitics are extracted here, so slew keeps only a small margin
     global_route -start_incremental
+    repair_design -slew_margin 5 -verbose
     repair_timing_helper -setup
     if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
         utl::warn FLW 962 "hold repair stopped: $message"
@@ -86,6 +90,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     lassign [sjt_eco_slack] setup_after hold_after
     puts $figures [format "%-28s %.1f" setup_wns_slow_after_ps $setup_after]
     puts $figures [format "%-28s %.1f" hold_wns_fast_after_ps $hold_after]
+    puts $figures [format "%-28s %d" slew_violations_after [sta::max_slew_violation_count]]
     puts $figures [format "%-28s %d" nets_rerouted [dict size $touched]]
 } else {
     puts $figures "repair                       none needed"

@@ -89,6 +89,10 @@ export SCAN_PORT_EDGE                = east
 # ===========================================================================
 # Repair waits for POST_CTS_TCL, which first times the ports against the tree
 export HOLD_SLACK_MARGIN      = 10
+# Slew repaired with a fifth in hand: placement parasitics left 59 to 76
+# pins in merge node 3 up to 0.383 ns on the routed lane (run lane_signoff_1)
+# against Liberty's 0.32 ns
+export SLEW_MARGIN            = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_FLOW)/scripts/post_cts.tcl
