@@ -12,7 +12,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -128,3 +128,9 @@ The Status column says whether that test or run has been carried out, and where 
      - The banks stand upright along the north and south edges, each pair with its pin edges facing across the lane's middle, so every pin is reached along M4. The outline, the run buffers and the lane's ports do not move.
      - Router pin access on the turned banks at 14 offsets, mirrored turns and swapped slots (all failed), then on the upright banks (passed); run lane_route_5.
      - fixed in the floorplan; pin access passed in run lane_route_5
+   * - DR-18
+     - The plan gives a lane input 15% of the period (136 ps) to its first register and says nothing of hold, so the lane was constrained with a minimum input delay of 0. At the slow corner a scan flop's setup and hold, the input's wire and 35 ps of clock uncertainty take about 113 ps of the 101 ps left, so no clock arrival meets both. Run lane_signoff_1 found hold at -42.7 ps on 154 direct input paths (``cfg_run_en[8]`` to ``u_input/run_enable_q[8]``) with 22 to 30 ps of setup slack on the same paths.
+     - medium
+     - A lane input must not change until 5% of the period (45 ps) after the lanes' mean register arrival. The lane's constraints and sign-off port budget carry it, and the top meets it with its launch register's clock-to-output, its wire and hold padding (specification, Section 8).
+     - Lane sign-off hold and the top's hold against the lane's Liberty view, in the next lane and tile runs.
+     - fixed in the constraints; not yet run

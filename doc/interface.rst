@@ -294,6 +294,7 @@ A finish for the output stream stops the output. The tile sends the ``last`` bea
 =============
 
 Every lane input is registered within 15% of the period and every lane output comes from a register within 25% of it.
+A lane input must not change until 5% of the period after the lanes' mean register arrival, so the top holds the inputs' hold margin.
 ``rst_n`` of the lane is the top's synchronized core reset.
 Lane outputs with a ready (``mrg``, ``prt``) send a beat only in a cycle after one in which the lane sampled ready high, and the top accepts every beat sent.
 ``mrg_last`` is a one-cycle pulse with ``mrg_valid`` low. ``prt_last`` comes with ``prt_valid`` on a beat with ``prt_keep`` 00.

@@ -181,6 +181,7 @@ Path                                     Budget     Derivation
 ingress pin to router register           522 ps     909 - 360 outside - 27 uncertainty
 egress register to pin                   472 ps     909 - 410 outside - 27 uncertainty
 lane input to its first register         136 ps     15% of the period
+lane input hold after the mean arrival   45 ps      5% of the period, held by the top
 lane register to lane output             227 ps     25% of the period
 top wire between lane and spine          545 ps     at least 60% of the period
 AHB-Lite input to register               1,373 ps   2,500 - 1,100 outside - 27 uncertainty
@@ -189,6 +190,10 @@ AHB-Lite register to output              1,273 ps   2,500 - 1,200 outside - 27 u
 
 The clock insertion delay from the ``clk`` pin to every flop and SRAM is at most 590 ps, with 100 ps of skew.
 It is shared as 180 ps for the top trunk, 360 ps for the lane's own tree and 50 ps in reserve.
+
+A lane input must not change until 45 ps after the lanes' mean register arrival.
+At the slow corner a scan flop's setup and hold times, the input's own wire and the 35 ps of clock uncertainty take about 113 ps, against the 101 ps that the 136 ps input budget leaves after the uncertainty, so the lane alone cannot meet hold on a direct input path (run lane_signoff_1: -42.7 ps with setup slack of 22 to 30 ps on the same paths).
+The top meets the 45 ps with its launch register's clock-to-output and its wire, and pads where these fall short.
 
 9. Floorplan
 ============

@@ -44,8 +44,9 @@ sdc  = ["flow/sjt_lane/shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Functional inputs are registered within 15% of the period and outputs come
-# from a register within 25%; scan ports and every port in shift keep 20%
+# Functional inputs are registered within 15% of the period and change no
+# earlier than 5% after the mean arrival, and outputs come from a register
+# within 25%; scan ports and every port in shift keep 20%
 
 [[timing.port]]
 name       = ["scan_*"]
@@ -56,7 +57,7 @@ output_pct = [0, 20]
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
-input_pct  = [0, 85]
+input_pct  = [5, 85]
 output_pct = [0, 75]
 
 [[timing.port]]
@@ -69,6 +70,31 @@ output_pct = [0, 20]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ---------------------------------------------------------------------------
+# Reserved ports
+# ---------------------------------------------------------------------------
+# The base revision reserves every port of the final revision's join filter
+# (specification, Section 11 Revisions), so that the lane's outline and pins
+# stay the same; the filter's outputs stay tied low until the final revision.
+# A lane port carries 16 run enables because the run field is four bits
+# wide, and a lane merges runs 0 to 11 only (specification, Section 4.1
+# Merge width).
+
+[[allow]]
+what   = "unread_input"
+names  = ["flt_mode"]
+reason = "the join filter's mode, reserved in the base revision and read only by the final revision's filter"
+
+[[allow]]
+what   = "constant_output"
+names  = ["flt_drop", "sts_built"]
+reason = "the join filter's drop and built flags, reserved in the base revision and tied low until the final revision's filter drives them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_run_en[12]", "cfg_run_en[13]", "cfg_run_en[14]", "cfg_run_en[15]"]
+reason = "runs 12 to 15 of a lane are unused: a lane merges twelve runs, and the port is 16 bits wide to match the four-bit run field"
 
 # ---------------------------------------------------------------------------
 # Scan

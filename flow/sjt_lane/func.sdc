@@ -47,8 +47,11 @@ foreach port [all_outputs] {
     }
 }
 
+# An input changes no earlier than 5% of the period after the mean arrival.
+# At the slow corner a scan flop's setup and hold with the uncertainty take
+# more than the 15% that the input has, so the top holds the rest.
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.85 * $period}] $data_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $data_inputs
+set_input_delay {*}[at_mean_arrival clk] -min [expr {0.05 * $period}] $data_inputs
 set_output_delay {*}[at_mean_arrival clk] -max [expr {0.75 * $period}] $data_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $data_outputs
 
