@@ -108,6 +108,9 @@ export POST_GLOBAL_PLACE_TCL         = $(SJT_FLOW)/scripts/report_placed.tcl
 # which balances the top to the lanes and reads the constraints again under
 # a name of its own, because SDC_FILE is unset by then.
 export HOLD_SLACK_MARGIN      = 10
+# Slew repaired with a fifth in hand, since placement parasitics left the
+# routed lane up to 0.383 ns against Liberty's 0.32 ns (run lane_signoff_1)
+export SLEW_MARGIN            = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_TILE)/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_TILE)/post_cts.tcl
@@ -121,6 +124,7 @@ export SKIP_REPORT_METRICS    = 1
 # defaults). The ECO round runs ahead of the fill cells on extracted
 # parasitics, and the final report reads one SPEF per corner. wire_rc.tcl
 # gives M8 and M9 their resistance for the final drop analysis.
+export PRE_GLOBAL_ROUTE_TCL  = $(SJT_TILE)/tile_layers.tcl
 export PRE_FILLCELL_TCL      = $(SJT_FLOW)/scripts/eco.tcl
 
 # Repair at global route spent 40 minutes on 5,000 hold endpoints of scan

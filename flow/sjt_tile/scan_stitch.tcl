@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl : top scan chains by clock, stitched by location
+# scan_stitch.tcl : top scan chains by clock, gate and location
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 
@@ -91,8 +91,14 @@ set reset_set [reset_flops {rst_n hresetn}]
 utl::info FLW 1037 "[dict size $reset_set] scan flops are set by reset"
 
 # ===========================================================================
-# Serpentine order
+# Order by clock gate and location
 # ===========================================================================
+# Flops under one clock gate are stitched one after another, since a scan
+# hop between two gates' branches shares little of its clock path and the
+# derate then fails its hold: stitched by location alone, hold repair ran
+# out of buffers at 4,182 on such hops (run tile_route_2). Each gate's flops
+# are walked in rows of 2.7 um, the gates in order of their centre.
+#
 # A synchronizer's second stage directly follows its first stage, so that the
 # first stage drives nothing but the second and never ends a chain. Synthesis
 # renames the second stage after the output, so it is found by connectivity,
@@ -125,6 +131,15 @@ proc next_flop {inst} {
     return ""
 }
 
+proc clock_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 proc serpentine {block members} {
     set followers {}
     set seconds {}
@@ -139,52 +154,62 @@ proc serpentine {block members} {
         }
     }
 
-    set row_height [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
-    set units {}
+    # Units of each gate, {x y flops}
+    set gates {}
     dict for {name inst} $members {
         if {[dict exists $seconds $name]} {
             continue
         }
         set box [$inst getBBox]
-        set row [expr {([$box yMin] + [$box yMax]) / 2 / $row_height}]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set unit [list $name]
         if {[dict exists $followers $name]} {
             lappend unit [dict get $followers $name]
         }
-        lappend units [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+        dict lappend gates [clock_gate $inst] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $unit]
     }
-    return [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+
+    # Gates by centre, bottom to top; rows of each walked from the end nearest
+    # to where the last gate stopped
+    set centres {}
+    dict for {gate units} $gates {
+        set sum 0
+        foreach unit $units {
+            incr sum [lindex $unit 1]
+        }
+        lappend centres [list $gate [expr {$sum / [llength $units]}]]
+    }
+    set row_height [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+    set ordered {}
+    set from_x 0
+    set from_y 0
+    foreach entry [lsort -integer -index 1 $centres] {
+        set rows {}
+        foreach unit [dict get $gates [lindex $entry 0]] {
+            dict lappend rows [expr {[lindex $unit 1] / $row_height}] $unit
+        }
+        set keys [lsort -integer [dict keys $rows]]
+        if {abs([lindex $keys 0] * $row_height - $from_y) > abs([lindex $keys end] * $row_height - $from_y)} {
+            set keys [lreverse $keys]
+        }
+        set first_row [lsort -integer -index 0 [dict get $rows [lindex $keys 0]]]
+        set forward [expr {abs([lindex $first_row 0 0] - $from_x) <= abs([lindex $first_row end 0] - $from_x)}]
+        foreach key $keys {
+            set row [lsort -integer -index 0 [dict get $rows $key]]
+            if {!$forward} {
+                set row [lreverse $row]
+            }
+            lappend ordered {*}$row
+            set forward [expr {!$forward}]
+        }
+        lassign [lindex $ordered end] from_x from_y
+    }
+    return $ordered
 }
 
-# The unit that reset sets and that adds the least wire ends the chain. The
-# hop from the old last unit counts twice, since scan_out then leaves from
-# the new end. Each unit is {x y flops}, in any frame that keeps distances.
+# Distance of two units {x y flops}
 proc distance {first second} {
     expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
-
-proc end_unit {units reset_set} {
-    set last [expr {[llength $units] - 1}]
-    set best -1
-    set best_cost 0
-    for {set index 0} {$index <= $last} {incr index} {
-        set unit [lindex $units $index]
-        if {![dict exists $reset_set [lindex $unit 2 end]]} {
-            continue
-        }
-        set cost [expr {2 * [distance [lindex $units $last] $unit]}]
-        if {$index > 0 && $index < $last} {
-            set before [lindex $units [expr {$index - 1}]]
-            set after [lindex $units [expr {$index + 1}]]
-            set cost [expr {$cost + [distance $before $after] - [distance $before $unit] - [distance $unit $after]}]
-        }
-        if {$best < 0 || $cost < $best_cost} {
-            set best $index
-            set best_cost $cost
-        }
-    }
-    return $best
 }
 
 proc output_pin {net} {
@@ -218,7 +243,35 @@ dict for {clock chains} $chain_sets {
         utl::error FLW 1032 "$total $clock scan flops for [llength $chains] chains"
     }
 
+    # Each chain ends on a flop that reset sets. Gated flops seldom have
+    # one, so ungated units that reset sets are kept aside, one from each of
+    # as many bands as there are chains, and each chain ends on the one
+    # nearest to its last flop.
+    set candidates {}
+    foreach unit $units {
+        if {[clock_gate [dict get $members [lindex $unit 2 0]]] eq ""
+            && [dict exists $reset_set [lindex $unit 2 end]]} {
+            lappend candidates $unit
+        }
+    }
+    set count [llength $chains]
+    if {[llength $candidates] < $count} {
+        utl::error FLW 1038 "$clock has [llength $candidates] ungated flops that reset sets for $count chains"
+    }
+    set candidates [lsort -integer -index 1 $candidates]
+    set reserve {}
+    for {set band 0} {$band < $count} {incr band} {
+        set reserved [lindex $candidates [expr {(2 * $band + 1) * [llength $candidates] / (2 * $count)}]]
+        lappend reserve $reserved
+        set index [lsearch -exact $units $reserved]
+        set units [lreplace $units $index $index]
+    }
+
     # Equal lengths, a synchronizer pair never split
+    set total 0
+    foreach unit $units {
+        incr total [llength [lindex $unit 2]]
+    }
     set lists {}
     set chain_units {}
     set done 0
@@ -226,7 +279,7 @@ dict for {clock chains} $chain_sets {
         lappend chain_units $unit
         incr done [llength [lindex $unit 2]]
         set index [llength $lists]
-        if {$index < [llength $chains] - 1 && $done >= round(($index + 1) * double($total) / [llength $chains])} {
+        if {$index < $count - 1 && $done >= round(($index + 1) * double($total) / $count)} {
             lappend lists $chain_units
             set chain_units {}
         }
@@ -234,25 +287,30 @@ dict for {clock chains} $chain_sets {
     lappend lists $chain_units
 
     foreach chain $chains chain_units $lists {
-        set located {}
-        foreach unit $chain_units {
-            set box [[dict get $members [lindex $unit 2 0]] getBBox]
-            lappend located [list [$box xMin] [$box yMin] [lindex $unit 2]]
+        set best 0
+        for {set index 1} {$index < [llength $reserve]} {incr index} {
+            if {[distance [lindex $chain_units end] [lindex $reserve $index]] <
+                [distance [lindex $chain_units end] [lindex $reserve $best]]} {
+                set best $index
+            }
         }
-        set last [end_unit $located $reset_set]
-        if {$last < 0} {
-            utl::error FLW 1038 "chain $chain on $clock holds no flop that reset sets"
-        }
-        lappend chain_units [lindex $chain_units $last]
-        set chain_units [lreplace $chain_units $last $last]
+        lappend chain_units [lindex $reserve $best]
+        set reserve [lreplace $reserve $best $best]
         set names {}
         foreach unit $chain_units {
             lappend names {*}[lindex $unit 2]
         }
 
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous_gate ""
+        set gate_hops 0
         foreach name $names {
             set inst [dict get $members $name]
+            set gate [clock_gate $inst]
+            if {$name ne [lindex $names 0] && $gate ne $previous_gate} {
+                incr gate_hops
+            }
+            set previous_gate $gate
             [$inst findITerm SI] connect $previous
             set previous [output_net $block $inst]
         }
@@ -280,9 +338,10 @@ dict for {clock chains} $chain_sets {
         }
 
         set after_reset [expr {![dict get $reset_set [lindex $names end]]}]
-        puts $report "chain $chain $clock length [llength $names] first [lindex $names 0]\
+        puts $report "chain $chain $clock length [llength $names] gate_hops $gate_hops first [lindex $names 0]\
             last [lindex $names end] out_after_reset $after_reset"
-        utl::info FLW 1034 "scan chain $chain on $clock: [llength $names] flops, scan_out $after_reset after reset"
+        utl::info FLW 1034 "scan chain $chain on $clock: [llength $names] flops, $gate_hops hops between gates,\
+            scan_out $after_reset after reset"
     }
 }
 close $report
