@@ -329,11 +329,37 @@ def join_cases():
     join_case("join_spill_last", rows(5, 1, 0x770) + rows(7, 2, 0x771), lead + skew, 0x0C, 0x0D, 0x0E)
 
 
+# ---------------------------------------------------------------------------
+# Egress cases for a two-record receiver
+# ---------------------------------------------------------------------------
+
+
+def pair_cases():
+    rng = random.Random(47)
+
+    runs = {sid: (sorted_run(rng, sid, 12, 0, 500), MIXED) for sid in (1, 18, 35, 52, 7)}
+    merge_case("egress_pairs", runs, 0x2C)
+
+    # Scattered keys leave one-record segments. One channel gets two full segments and five records
+    # more, so its flush sends full beats and ends on a one-record beat.
+    crowded = rng.getrandbits(32)
+    keys = [crowded] * 21
+    while len(keys) < 60:
+        key = rng.getrandbits(32)
+        if model.channel_of(key) != model.channel_of(crowded):
+            keys.append(key)
+    rng.shuffle(keys)
+    records = [model.record(key, 0x3000 + index) for index, key in enumerate(keys)]
+    partition_case("egress_pairs_part", records, 0x2D, 0x2E, MIXED)
+    write_expected("egress_pairs_part", model.partition(records)[0])
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     merge_cases()
     partition_cases()
     join_cases()
+    pair_cases()
 
 
 if __name__ == "__main__":

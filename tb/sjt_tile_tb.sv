@@ -808,6 +808,8 @@ module sjt_tile_tb;
     int     out_position [CHANNELS];
 
     int     credit_mode = CREDITS_NONE;
+    int     receiver_buffer = RECEIVER_BUFFER;
+    int     receiver_step = RECEIVER_STEP;
     int     egress_credits = 0;
     int     out_received = 0;
     int     out_beats = 0;
@@ -1009,12 +1011,12 @@ module sjt_tile_tb;
             next_egr_ins_param = 16'd4096;
             egress_credits += 4096;
         end else if (op_live && !out_done && !finish_sent && credit_mode == CREDITS_BUFFER
-                     && egress_credits <= RECEIVER_BUFFER - RECEIVER_STEP) begin
+                     && egress_credits <= receiver_buffer - receiver_step) begin
             next_egr_ins_valid = 1'b1;
             next_egr_ins_op = OP_REQUEST;
             next_egr_ins_sid = 7'(case_out_sid);
-            next_egr_ins_param = 16'(RECEIVER_BUFFER - egress_credits);
-            egress_credits = RECEIVER_BUFFER;
+            next_egr_ins_param = 16'(receiver_buffer - egress_credits);
+            egress_credits = receiver_buffer;
         end else if (op_live && !out_done && !finish_sent && credit_mode == CREDITS_SPARSE && egress_credits < 4) begin
             receiver_random = scramble(receiver_random);
             if (receiver_random[7:0] < 8'd100) begin
@@ -1975,6 +1977,15 @@ module sjt_tile_tb;
             $display("%s: BUSY seen low %0d cycles after the finish", heavy_names[index], clk_edge - finish_at);
             run_case("egress_small", "egress_small", CREDITS_AMPLE, 3);
         end
+
+        // A receiver with a two-record buffer refills it one record at a time, so the tile never holds
+        // more than two credits and a one-record beat leaves on one or two
+        receiver_buffer = 2;
+        receiver_step = 1;
+        run_case("egress_pairs", "egress_pairs", CREDITS_BUFFER, 3);
+        run_case("egress_pairs_part", "egress_pairs_part", CREDITS_BUFFER, 3);
+        receiver_buffer = RECEIVER_BUFFER;
+        receiver_step = RECEIVER_STEP;
     endtask
 
     task automatic test_ahb();
