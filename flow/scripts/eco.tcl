@@ -14,17 +14,23 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_spef
 }
 
+# Worst setup and hold over both corners. Hold on direct input paths binds
+# at the slow corner, where the derate spreads the clock paths most.
 proc sjt_eco_slack {} {
-    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-    return [list $setup $hold]
+    set setup {}
+    set hold {}
+    foreach scene {slow fast} {
+        lappend setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+        lappend hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    }
+    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
 }
 
 lassign [sjt_eco_slack] setup_before hold_before
 set slew_before [sta::max_slew_violation_count]
 set figures [open $::env(REPORTS_DIR)/5_3_eco.txt w]
-puts $figures [format "%-28s %.1f" setup_wns_slow_before_ps $setup_before]
-puts $figures [format "%-28s %.1f" hold_wns_fast_before_ps $hold_before]
+puts $figures [format "%-28s %.1f" setup_wns_before_ps $setup_before]
+puts $figures [format "%-28s %.1f" hold_wns_before_ps $hold_before]
 puts $figures [format "%-28s %d" slew_violations_before $slew_before]
 
 # ===========================================================================
@@ -47,6 +53,71 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
         utl::warn FLW 962 "hold repair stopped: $message"
     }
+
+    # Repair's smallest buffer outweighs the setup room of some direct input
+    # paths, so their drivers get the regular threshold voltage instead, and
+    # a swap that costs setup is taken back. An endpoint that still misses
+    # gets a buffer where 30 ps of setup room allows one.
+    proc sjt_hold_endpoints {} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend pins [$path pin]
+        }
+        return $pins
+    }
+
+    set db [ord::get_db]
+    set swapped {}
+    foreach pin [sjt_hold_endpoints] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $swapped [$inst getName]]
+            && [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} slower]} {
+            dict set swapped [$inst getName] $master
+            $inst swapMaster [$db findMaster $slower]
+        }
+    }
+    dict for {name master} $swapped {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[get_property $pin slack_max] < 0} {
+                    $inst swapMaster [$db findMaster $master]
+                    dict unset swapped $name
+                }
+            }
+        }
+    }
+    set padded 0
+    set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+    set roomy {}
+    foreach pin [sjt_hold_endpoints] {
+        if {[get_property $pin slack_max] >= 30} {
+            lappend roomy [sta::sta_to_db_pin $pin]
+        }
+    }
+    foreach load $roomy {
+        set net [$load getNet]
+        set buffer [odb::dbInst_create $block $buffer_master eco_hold_$padded]
+        set padded_net [odb::dbNet_create $block eco_hold_net_$padded]
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $padded_net
+        $load connect $padded_net
+        lassign [$load getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr padded
+    }
+    global_connect
+    puts $figures [format "%-28s %d" hold_drivers_swapped [dict size $swapped]]
+    puts $figures [format "%-28s %d" hold_buffers_padded $padded]
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]
             && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
@@ -88,8 +159,8 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
         read_spef -corner $corner $eco_spef
     }
     lassign [sjt_eco_slack] setup_after hold_after
-    puts $figures [format "%-28s %.1f" setup_wns_slow_after_ps $setup_after]
-    puts $figures [format "%-28s %.1f" hold_wns_fast_after_ps $hold_after]
+    puts $figures [format "%-28s %.1f" setup_wns_after_ps $setup_after]
+    puts $figures [format "%-28s %.1f" hold_wns_after_ps $hold_after]
     puts $figures [format "%-28s %d" slew_violations_after [sta::max_slew_violation_count]]
     puts $figures [format "%-28s %d" nets_rerouted [dict size $touched]]
 } else {
