@@ -225,7 +225,7 @@ model:
 	model/run_models.sh
 
 # ===========================================================================
-# Own checks: four-state reset and scan shift
+# Own checks: four-state reset, scan shift and mutant proof
 # ===========================================================================
 # Routed databases; CHECK_STAGE=3_3_place_gp checks the placed ones
 CHECK_STAGE ?= 6_final
@@ -256,3 +256,9 @@ scan-check:
 	$(PYTHON) flow/scan_shift.py $(LANE_RESULTS)/final/$(CHECK_STAGE).odb --out $(CHECKS)/scan_lane_final
 	$(PYTHON) flow/scan_shift.py $(TILE_RESULTS)/final/$(CHECK_STAGE).odb $(LANE_RESULTS)/final/$(CHECK_STAGE).odb \
 	    --out $(CHECKS)/scan_tile_final
+
+# The lane input mutant that survives the bench is proved equivalent at the
+# tile, and a fault planted in its copy must fail the same proof
+.PHONY: mutant-proof
+mutant-proof:
+	tests/formal/run.sh
