@@ -14,13 +14,34 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_spef
 }
 
+# Setup is judged with scan_en held low, as sign-off's functional mode does,
+# since the flow's single constraint set leaves it free and its paths into
+# every scan enable would otherwise be repaired at 1.1 GHz. Hold keeps
+# scan_en free, so that shift paths are judged too.
+set scan_enable [get_ports -quiet scan_en]
+
+proc sjt_functional {held} {
+    global scan_enable
+    if {[llength $scan_enable]} {
+        if {$held} {
+            set_case_analysis 0 $scan_enable
+        } else {
+            unset_case_analysis $scan_enable
+        }
+    }
+}
+
 # Worst setup and hold over both corners. Hold on direct input paths binds
 # at the slow corner, where the derate spreads the clock paths most.
 proc sjt_eco_slack {} {
     set setup {}
     set hold {}
+    sjt_functional 1
     foreach scene {slow fast} {
         lappend setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    }
+    sjt_functional 0
+    foreach scene {slow fast} {
         lappend hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
     }
     return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
@@ -49,7 +70,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     # Parasitics are extracted here, so slew keeps only a small margin
     global_route -start_incremental
     repair_design -slew_margin 5 -verbose
+    sjt_functional 1
     repair_timing_helper -setup
+    sjt_functional 0
     if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
         utl::warn FLW 962 "hold repair stopped: $message"
     }

@@ -335,7 +335,12 @@ foreach port {clk hclk} {
 # Hold repair stalled near -1 ns of total slack on scan hops between gated
 # and ungated branches and then ran into the buffer limit (RSZ-0060), so it
 # is bounded here and whatever it leaves goes on to the ECO round
+# Setup is repaired with scan_en held low, as in functional operation, so
+# that repair spends nothing on the 1.1 GHz paths into every scan enable;
+# hold is repaired with it free, shift paths included
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
     utl::warn FLW 961 "hold repair stopped: $message"
 }
