@@ -332,9 +332,9 @@ foreach port {clk hclk} {
     }
 }
 
-# Hold repair stalled near -1 ns of total slack on scan hops between gated
-# and ungated branches and then ran into the buffer limit (RSZ-0060), so it
-# is bounded here and whatever it leaves goes on to the ECO round
+# Hold repair is bounded, and whatever it leaves goes on to the ECO round.
+# With chains stitched by location it ran into the buffer limit (RSZ-0060)
+# on scan hops between gates; stitched gate by gate it needed 490 buffers.
 # Setup is repaired with scan_en held low, as in functional operation, so
 # that repair spends nothing on the 1.1 GHz paths into every scan enable;
 # hold is repaired with it free, shift paths included
