@@ -18,15 +18,15 @@ foreach corner $::env(CORNERS) {
 # since the flow's single constraint set leaves it free and its paths into
 # every scan enable would otherwise be repaired at 1.1 GHz. Hold keeps
 # scan_en free, so that shift paths are judged too.
-set scan_enable [get_ports -quiet scan_en]
+set ::sjt_scan_enable [get_ports -quiet scan_en]
 
 proc sjt_functional {held} {
-    global scan_enable
-    if {[llength $scan_enable]} {
+    global sjt_scan_enable
+    if {[llength $sjt_scan_enable]} {
         if {$held} {
-            set_case_analysis 0 $scan_enable
+            set_case_analysis 0 $sjt_scan_enable
         } else {
-            unset_case_analysis $scan_enable
+            unset_case_analysis $sjt_scan_enable
         }
     }
 }
