@@ -57,30 +57,26 @@ puts $figures [format "%-28s %d" slew_violations_before $slew_before]
 # ===========================================================================
 # Repair
 # ===========================================================================
-# Only a design that misses timing or slew on extracted parasitics is
-# touched. New and resized cells are legalized around locked neighbours, and
-# the nets on their pins are routed again.
-if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+# Only a design that misses timing on extracted parasitics is touched, and
+# only by changes of threshold voltage, which keep every cell's layout and
+# wires. A detailed route after buffers or resized cells walked the whole
+# lane and left 658,853 violations at 30% of its first pass, so repairs that
+# need new wires are left to the flow's earlier stages.
+if {$setup_before < 0 || $hold_before < 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Parasitics are extracted here, so slew keeps only a small margin
     global_route -start_incremental
-    repair_design -slew_margin 5 -verbose
     sjt_functional 1
-    repair_timing_helper -setup
+    repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
     sjt_functional 0
-    if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
-        utl::warn FLW 962 "hold repair stopped: $message"
-    }
 
     # Repair's smallest buffer outweighs the setup room of some direct input
-    # paths, so their drivers get the regular threshold voltage instead, and
-    # a swap that costs setup is taken back. An endpoint that still misses
-    # gets a buffer where 30 ps of setup room allows one.
+    # paths, so the driver of each hold endpoint gets the regular threshold
+    # voltage instead, and a swap that costs setup is taken back
     proc sjt_hold_endpoints {} {
         set pins {}
         foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
@@ -117,33 +113,16 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
             }
         }
     }
-    set padded 0
-    set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-    set roomy {}
-    foreach pin [sjt_hold_endpoints] {
-        if {[get_property $pin slack_max] >= 30} {
-            lappend roomy [sta::sta_to_db_pin $pin]
-        }
-    }
-    foreach load $roomy {
-        set net [$load getNet]
-        set buffer [odb::dbInst_create $block $buffer_master eco_hold_$padded]
-        set padded_net [odb::dbNet_create $block eco_hold_net_$padded]
-        $load disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $padded_net
-        $load connect $padded_net
-        lassign [$load getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr padded
-    }
     global_connect
     puts $figures [format "%-28s %d" hold_drivers_swapped [dict size $swapped]]
-    puts $figures [format "%-28s %d" hold_buffers_padded $padded]
+    # A cell that only changed threshold voltage keeps its layout and its
+    # wires, so it stays locked and is not routed again
+    proc sjt_footprint {master} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]
-            && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+            && [sjt_footprint [dict get $before [$inst getName]]] eq [sjt_footprint [[$inst getMaster] getName]]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
@@ -157,7 +136,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
             continue
         }
         if {![dict exists $before [$inst getName]]
-            || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+            || [sjt_footprint [dict get $before [$inst getName]]] ne [sjt_footprint [[$inst getMaster] getName]]} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {
@@ -174,7 +153,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     }
     global_route -end_incremental
     puts "eco: [dict size $touched] nets routed again"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+    if {[dict size $touched]} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+    }
 
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $eco_spef
