@@ -5,11 +5,14 @@
 # ===========================================================================
 # Extracted timing
 # ===========================================================================
+# Extraction runs in a session of its own, since extract_parasitics drops
+# the router's patches from the database it works on
 set_propagated_clock [all_clocks]
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
+set ::env(ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(ECO_SPEF) $eco_spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(SJT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_spef
 }
@@ -69,7 +72,6 @@ if {$setup_before < 0 || $hold_before < 0} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
-    global_route -start_incremental
     sjt_functional 1
     repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
     sjt_functional 0
@@ -115,58 +117,24 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
     global_connect
     puts $figures [format "%-28s %d" hold_drivers_swapped [dict size $swapped]]
-    # A cell that only changed threshold voltage keeps its layout and its
-    # wires, so it stays locked and is not routed again
+    # Every change must keep the cell's layout, so the wires stay as routed
+    # and the extracted parasitics still hold. Neither global nor detailed
+    # routing runs here: incremental global routing took the wires of the
+    # nets on swapped cells and left them open.
     proc sjt_footprint {master} {
         regsub {_ASAP7_75t_(L|R|SL)$} $master {}
     }
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]
-            && [sjt_footprint [dict get $before [$inst getName]]] eq [sjt_footprint [[$inst getMaster] getName]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-    }
-    detailed_placement
-    set touched {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
         if {![dict exists $before [$inst getName]]
             || [sjt_footprint [dict get $before [$inst getName]]] ne [sjt_footprint [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
+            utl::error FLW 963 "the ECO round changed the layout of [$inst getName]"
         }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    puts "eco: [dict size $touched] nets routed again"
-    if {[dict size $touched]} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
     }
 
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $eco_spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $eco_spef
-    }
     lassign [sjt_eco_slack] setup_after hold_after
     puts $figures [format "%-28s %.1f" setup_wns_after_ps $setup_after]
     puts $figures [format "%-28s %.1f" hold_wns_after_ps $hold_after]
     puts $figures [format "%-28s %d" slew_violations_after [sta::max_slew_violation_count]]
-    puts $figures [format "%-28s %d" nets_rerouted [dict size $touched]]
 } else {
     puts $figures "repair                       none needed"
 }

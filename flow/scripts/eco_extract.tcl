@@ -1,0 +1,7 @@
+# ---------------------------------------------------------------------------
+# eco_extract.tcl : parasitics of the routed database for the ECO round
+# ---------------------------------------------------------------------------
+read_db $::env(ECO_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
