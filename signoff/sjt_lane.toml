@@ -46,7 +46,8 @@ sdc  = ["flow/sjt_lane/shift.sdc"]
 # ---------------------------------------------------------------------------
 # Functional inputs are registered within 15% of the period and change no
 # earlier than 5% after the mean arrival, and outputs come from a register
-# within 25%; scan ports and every port in shift keep 20%
+# within 25%; scan ports and every port in shift keep 20%. Data inputs keep
+# their 45 ps of hold in shift, which is 0.45% of its period.
 
 [[timing.port]]
 name       = ["scan_*"]
@@ -62,6 +63,12 @@ output_pct = [0, 75]
 
 [[timing.port]]
 name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.45, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name       = ["scan_*"]
 modes      = ["shift"]
 input_pct  = [0, 20]
 output_pct = [0, 20]

@@ -32,14 +32,22 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # Ports, 20% of the shift period outside
 # ===========================================================================
 set inputs {}
+set scan_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} {
+    set name [get_full_name $port]
+    if {[string match scan_in* $name]} {
+        lappend scan_inputs $port
+    } elseif {$name ne "scan_en"} {
         lappend inputs $port
     }
 }
 set outputs [all_outputs]
 
+# Data inputs keep the functional mode's hold budget, 45 ps after the mean
+# arrival, since the top launches them from the same registers in shift
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $inputs
+set_input_delay {*}[at_mean_arrival clk] -min 45 $inputs
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $outputs
