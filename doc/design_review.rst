@@ -132,5 +132,5 @@ The Status column says whether that test or run has been carried out, and where 
      - The plan gives a lane input 15% of the period (136 ps) to its first register and says nothing of hold, so the lane was constrained with a minimum input delay of 0. At the slow corner a scan flop's setup and hold, the input's wire and 35 ps of clock uncertainty take about 113 ps of the 101 ps left, so no clock arrival meets both. Run lane_signoff_1 found hold at -42.7 ps on 154 direct input paths (``cfg_run_en[8]`` to ``u_input/run_enable_q[8]``) with 22 to 30 ps of setup slack on the same paths.
      - medium
      - A lane input must not change until 5% of the period (45 ps) after the lanes' mean register arrival. The lane's constraints and sign-off port budget carry it, and the top meets it with its launch register's clock-to-output, its wire and hold padding (specification, Section 8).
-     - Lane sign-off hold and the top's hold against the lane's Liberty view, in the next lane and tile runs.
-     - fixed in the constraints; not yet run
+     - Lane sign-off hold in both modes, and the top's hold against the lane's Liberty view.
+     - fixed in the constraints; lane hold passes in run lane_signoff_2 (+5.0 ps, func, SS); the top's side is open

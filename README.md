@@ -7,13 +7,13 @@ The base revision is built now. The final revision adds a 256-bit join filter pe
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The routed lane (run lane_route_5, base revision), M4 (blue), M5 (green) and M6 (amber) drawn from its GDS by flow/route_picture.py. The four banks stand upright along the north and south edges, the two run buffers lie on the west edge, and the ports are on the east edge. The tile is not routed yet.*
+*The routed lane (run lane_route_6, base revision), M4 (blue), M5 (green) and M6 (amber) drawn from its GDS by flow/route_picture.py. The four banks stand upright along the north and south edges, the two run buffers lie on the west edge, and the ports are on the east edge. The tile's routing is in progress.*
 
 ## Status
 
 RTL freeze is declared: the RTL is frozen at commit 9357bb1, with the outline of both levels in the specification (Section 13). An RTL change now needs a reason from a report, a review or a failing test.
-The design is **not signed off**. In this first full pass the lane reached a routed database and GDS and its full `signoff` run is recorded (run lane_signoff_1, `runs/signoff.csv`); the tile stopped in detailed routing, so it has no routed database, GDS or `signoff` run yet.
-Figures below come from the runs named in the table, which `runs/` records, made with the RTL and scripts of commit 56d62e3.
+The design is **not signed off**. The lane's base revision gives SIGNOFF PASS (run lane_signoff_2, 27 checks passed) on the routed database and GDS of run lane_route_6. The tile was being routed when these figures were written, so it has no routed database, GDS or `signoff` run yet.
+Lane figures come from runs lane_route_6 and lane_signoff_2, made with the RTL and scripts of commit 2fb9471; tile figures come from the runs named in the table.
 
 The following table compares the specification's targets with what has been measured.
 
@@ -25,22 +25,22 @@ The following table compares the specification's targets with what has been meas
 | Coverage | 90% of lines and branches | 99.85% lines, 98.54% branches | `signoff run --only coverage` (CI) | met |
 | Lane starting utilization, final | 50% | 50.71% | flow/floorplan.py, frozen outline | met |
 | Lane starting utilization, base | about 48% | 48.64% | flow/targets/utilization.py, run lane_route_5 | met |
-| Lane setup (slow) | met | -1.5 ps, one endpoint | run lane_signoff_1 | open |
-| Lane hold | met | -35.7 ps FF, -42.7 ps SS, on 154 input registers | run lane_signoff_1 | open |
-| Tile setup after the tree (slow) | met | -138.5 ps, on `scan_en` (held at 0 by sign-off in `func`) | run tile_route_2 | open |
-| Clock insertion delay | at most 590 ps | 513.7 ps, estimated after the tree | run tile_route_2 | flat measure not run |
-| Clock skew | at most 100 ps | 59.3 ps, estimated after the tree | run tile_route_2 | flat measure not run |
+| Lane setup (slow) | met | +3.1 ps | sign-off, run lane_signoff_2 | met |
+| Lane hold | met | +4.5 ps (worst over modes and corners) | sign-off, run lane_signoff_2 | met |
+| Tile setup after the tree (slow) | met | -98.9 ps at global route with `scan_en` held low, on clock-gate enables in the router | run tile_route_3 | open |
+| Clock insertion delay | at most 590 ps | 497.7 ps, estimated after the tree | run tile_route_3 | flat measure not run |
+| Clock skew | at most 100 ps | 42.1 ps, estimated after the tree | run tile_route_3 | flat measure not run |
 | Channel between lanes | at most 12 um | 11.976 um | flow/targets/channels.py, run tile_route_2 | met |
 | SLVT share of cells | at most 28% per level and overall | lane 21.28%, top 15.62%, overall 20.24% | flow/targets/slvt_share.py after the trees, runs lane_route_5 and tile_route_2 | met after the tree |
 | Pin sides and macro orientations | as planned | all in place | flow/targets/pin_sides.py, same runs | met |
 | Lane cells | about 27,000 | 43,435 | synthesis, run lane_gp_6 | over estimate |
 | Top cells | about 13,000 (sign-off bar 39,000) | 35,354 with buffers and ties | synthesis, run tile_route_2 | over estimate |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.95% VDD, 0.79% VSS; top not measured | sign-off, run lane_signoff_1 | open |
-| Routed database and GDS | both levels | lane routed with no router violation and no antenna violation, GDS written; tile stopped in detailed routing | runs lane_route_5, tile_route_2 | lane done, tile open |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL with 22 checks passed (drc, lvs, routing, equivalence, crossings, gate-level bench, power among them) and structure, slack, clocks, electrical and ir failed, each now in `signoff/pending`; tile not run | run lane_signoff_1 | open |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.37% VDD, 0.38% VSS; top not measured | sign-off, run lane_signoff_2 | lane met, top open |
+| Routed database and GDS | both levels | lane routed with no router violation and no antenna violation, GDS written; tile in detailed routing | runs lane_route_6, tile_route_3 | lane done, tile open |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (27 passed); tile not run | run lane_signoff_2 | lane met, tile open |
 
-Closed: the specification, interface and design review (DR-1 to DR-17), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, mutants and coverage above their bars, coverage in CI), scan chains that end on reset flops, the lane's clock tree with its SRAMs on the register tree, the tile's clock trunk and balance, the project's target scripts and flat timing script, and RTL freeze.
-Open: the tile's detailed routing, and faster lane routing (the lane's router left 20,021, 3,186 and 2,499 violations after its first three iterations of about 33 minutes each, mostly on M2 and M3, which global routing loaded as fully as the upper layers; larger reserves on M2 and M3, now set before global routing, moved a fifth of that demand upward in a trial global route), the ECO round's own detailed route (stopped after 25 minutes on two nets), the tile's GDS and the hand-off views, the tile's `signoff` run and the misses of the lane's, flat timing and flat insertion delay on routed views, IR drop, hold on the lane's input registers and on the tile's scan hops, and `scan_en` timing in the flow's functional mode. `signoff/pending` lists what is open against sign-off. Two control-logic mutants of the tile survive within the bar (the egress's one-credit flag and a lane's run enable latched while already stable) and still need better tests.
+Closed: the specification, interface and design review (DR-1 to DR-18), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, mutants and coverage above their bars, coverage in CI), scan chains stitched gate by gate that end on reset flops, the lane's clock tree with its SRAMs on the register tree, the lane's routing, GDS and sign-off, the tile's clock trunk and balance, the project's target scripts and flat timing script, and RTL freeze.
+Open: the tile's routing, GDS, hand-off views and `signoff` run, flat timing and flat insertion delay on routed views, the top's IR drop, the setup of the router's clock-gate enables, and the final revision's layout. `signoff/pending` lists what is open against sign-off. One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
 ## Use
 
@@ -58,8 +58,9 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make xcheck`, `make scan-check` | four-state reset check and scan shift simulation |
+| `make mutant-proof` | proof that the surviving lane-input mutant is equivalent at the tile |
 
-Builds go to `build/`. The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and Rumur for `make model`.
+Builds go to `build/`. The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, Rumur for `make model`, and SymbiYosys with Yices for `make mutant-proof`.
 
 ## Layout of the repository
 
