@@ -66,8 +66,36 @@ Global routing left no overflow and no antenna violation::
 4. Detailed route
 =================
 
-The router's first two iterations took about 60 and 90 minutes at seven
-threads, beside the lane's own routing, with 17.5 GB at peak::
+The router's first two iterations took about 60 and 85 minutes at seven
+threads, beside the lane's own routing, with 19.5 GB at peak. The third
+came down to 127 violations, and the rest lay on M4 to M6 and moved about
+between 11 and 37 in iterations of under a minute each::
 
     [INFO DRT-0199]   Number of violations = 19351.
     [INFO DRT-0199]   Number of violations = 2958.
+    [INFO DRT-0199]   Number of violations = 2235.
+    [INFO DRT-0199]   Number of violations = 127.
+    ...
+    [INFO DRT-0199]   Number of violations = 11.
+    Viol/Layer          M4     V4     M5     M6
+    CutSpcTbl            0      1      0      0
+    Metal Spacing        1      0      1      3
+    Short                0      0      2      1
+    eolKeepOut           1      0      1      0
+
+The router was still iterating (iteration 51 of at most 64, 11 violations) when
+this record was written.
+
+5. Not run
+==========
+
+The finish stage (the ECO round, fill, final report and GDS), the tile's
+``signoff`` run, flat timing and flat insertion delay on the routed views,
+the routing targets on the routed databases, and the four-state and scan
+checks on the tile's routed netlist did not fit in this session. The lane's
+views written from its routed database with its SPEF (one corner a session)
+are ready for the tile's sign-off; against the views from the lane's tree
+that the tile was built on, the lane's clock-to-output is about 30 ps
+shorter (``mrg_valid`` 398.1 ps against 428.6 ps, slow corner, smallest
+load), so the top's balance to the lane's registers is about 30 ps off and
+hold from the top into the lanes must be read on the routed views.
