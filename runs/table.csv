@@ -38,4 +38,4 @@ tile_route_2,sjt_tile,base,detailed route (lane views from the lane's tree; stop
 lane_signoff_1,sjt_lane,base,full sign-off (SIGNOFF FAIL: structure ir slack clocks electrical),43435,-1.5,-1.5,-42.7,0,0,10713,lane_route_1.rst
 lane_route_6,sjt_lane,base,GDS (router DRC 0; ECO by threshold voltage),43435,3.3,0,0.0,0,0,10411,lane_route_6.rst
 lane_signoff_2,sjt_lane,base,full sign-off (SIGNOFF PASS: 27 passed),43429,3.1,0,4.5,0,0,10320,lane_route_6.rst
-tile_route_3,sjt_tile,base,detailed route (11 router violations after 51 iterations; finish not run),,-98.9,,,0,11,,tile_route_3.rst
+tile_route_3,sjt_tile,base,detailed route (9 router violations after 59 iterations; finish not run),,-98.9,,,0,9,,tile_route_3.rst

@@ -83,8 +83,10 @@ between 11 and 37 in iterations of under a minute each::
     Short                0      0      2      1
     eolKeepOut           1      0      1      0
 
-The router was still iterating (iteration 51 of at most 64, 11 violations) when
-this record was written.
+The router stopped after 59 iterations with 9 violations left on M4 to M6,
+5 h 30 min at seven threads and 20.0 GB at peak; the antenna check after it
+found nothing. The 9 markers are in ``5_route_drc.rpt`` and have not been
+read yet. The finish stage was started on this database.
 
 5. Not run
 ==========

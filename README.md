@@ -12,7 +12,7 @@ The base revision is built now. The final revision adds a 256-bit join filter pe
 ## Status
 
 RTL freeze is declared: the RTL is frozen at commit 9357bb1, with the outline of both levels in the specification (Section 13). An RTL change now needs a reason from a report, a review or a failing test.
-The design is **not signed off**. The lane's base revision gives SIGNOFF PASS (run lane_signoff_2, 27 checks passed) on the routed database and GDS of run lane_route_6. The tile's detailed routing in run tile_route_3 was down to 11 router violations on M4 to M6 and still iterating when these figures were written; its finish stage, GDS and `signoff` run are still to come.
+The design is **not signed off**. The lane's base revision gives SIGNOFF PASS (run lane_signoff_2, 27 checks passed) on the routed database and GDS of run lane_route_6. The tile's detailed routing in run tile_route_3 stopped after 59 iterations with 9 router violations on M4 to M6; its finish stage, GDS and `signoff` run are still to come.
 Lane figures come from runs lane_route_6 and lane_signoff_2, made with the RTL and scripts of commit 2fb9471; tile figures come from the runs named in the table.
 
 The following table compares the specification's targets with what has been measured.
@@ -36,7 +36,7 @@ The following table compares the specification's targets with what has been meas
 | Lane cells | about 27,000 | 43,435 | synthesis, run lane_gp_6 | over estimate |
 | Top cells | about 13,000 (sign-off bar 39,000) | 35,354 with buffers and ties | synthesis, run tile_route_2 | over estimate |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.37% VDD, 0.38% VSS; top not measured | sign-off, run lane_signoff_2 | lane met, top open |
-| Routed database and GDS | both levels | lane routed with no router violation and no antenna violation, GDS written; tile in detailed routing at 11 router violations, no GDS yet | runs lane_route_6, tile_route_3 | lane done, tile open |
+| Routed database and GDS | both levels | lane routed with no router violation and no antenna violation, GDS written; tile routed with 9 router violations left, no GDS yet | runs lane_route_6, tile_route_3 | lane done, tile open |
 | Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (27 passed); tile not run | run lane_signoff_2 | lane met, tile open |
 
 Closed: the specification, interface and design review (DR-1 to DR-18), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, mutants and coverage above their bars, coverage in CI), scan chains stitched gate by gate that end on reset flops, the lane's clock tree with its SRAMs on the register tree, the lane's routing, GDS and sign-off, the tile's clock trunk and balance, the project's target scripts and flat timing script, and RTL freeze.
