@@ -72,9 +72,72 @@ if {$setup_before < 0 || $hold_before < 0} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
-    sjt_functional 1
-    repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
-    sjt_functional 0
+    # Setup: each cell on the worst path to a failing endpoint goes one
+    # threshold voltage faster (RVT to LVT, LVT to SLVT), round by round,
+    # while the share of SLVT cells stays under the plan's 28%. The swaps
+    # are made here by swapMaster, since repair_timing's own Vt swap starts
+    # incremental global routing, which stopped the tile's round with a
+    # segmentation fault in GlobalRouter::addDirtyNet on the routed database.
+    # Flops, clock gates and clock-tree cells keep their threshold voltage.
+    proc sjt_slvt_share {} {
+        set all 0
+        set slvt 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+                incr all
+                if {$vt eq "SL"} {
+                    incr slvt
+                }
+            }
+        }
+        expr {$all ? double($slvt) / $all : 0.0}
+    }
+    proc sjt_setup_swaps {rounds} {
+        set db [ord::get_db]
+        set swaps 0
+        sjt_functional 1
+        for {set round 0} {$round < $rounds} {incr round} {
+            set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 \
+                           -endpoint_path_count 1 -unique_paths_to_endpoint]
+            if {![llength $paths] || [sjt_slvt_share] > 0.27} {
+                break
+            }
+            set before $swaps
+            foreach path $paths {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output"} {
+                        continue
+                    }
+                    set iterm [sta::sta_to_db_pin $pin]
+                    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+                        continue
+                    }
+                    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]
+                        || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+                        set target [$db findMaster $faster]
+                        if {$target ne "NULL"} {
+                            $inst swapMaster $target
+                            incr swaps
+                        }
+                    }
+                }
+            }
+            if {$swaps == $before} {
+                break
+            }
+        }
+        sjt_functional 0
+        return $swaps
+    }
+    puts $figures [format "%-28s %d" setup_swaps [sjt_setup_swaps 3]]
+    puts $figures [format "%-28s %.3f" slvt_share_after [sjt_slvt_share]]
 
     # Repair's smallest buffer outweighs the setup room of some direct input
     # paths, so the driver of each hold endpoint gets the regular threshold
