@@ -201,5 +201,59 @@ if {$setup_before < 0 || $hold_before < 0} {
 } else {
     puts $figures "repair                       none needed"
 }
+
+# ===========================================================================
+# Netlist and supply hygiene
+# ===========================================================================
+# global_connect skips cells marked dont_touch (ODB-0383), and the tile's
+# post-tree step holds every clock buffer so, which left 4,004 supply pins of
+# the tile's gated-clock buffers on no net. The hold is lifted around the
+# connection only.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+            break
+        }
+    }
+}
+global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+puts $figures [format "%-28s %d" held_cells_connected [llength $held]]
+if {$open_supplies} {
+    utl::error FLW 964 "$open_supplies supply pins are on no net after global_connect"
+}
+
+# A Verilog netlist cannot hold a cell and a net of one name, and the tile's
+# trunk buffers drive nets named after themselves (clk_trunk_0, clk_split,
+# clk_branch_u_lane0 and the rest), so such a net takes the suffix _net.
+# Names only change, so the wires and the extracted parasitics are kept;
+# the final report extracts again under the new names.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+            utl::error FLW 965 "net $name shares its name with a cell and cannot be renamed"
+        }
+        incr renamed
+    }
+}
+puts $figures [format "%-28s %d" nets_renamed $renamed]
 close $figures
 file delete $eco_spef
