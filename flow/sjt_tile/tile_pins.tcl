@@ -40,3 +40,61 @@ set_io_pin_constraint -pin_names [dict get $groups scan] -region top:$spine_low-
 dict for {group names} $groups {
     utl::info FLW 1020 "[llength $names] $group pins"
 }
+
+# ===========================================================================
+# Power straps at the edges
+# ===========================================================================
+# The grid's straps run to within 0.1 um of the die edge, and the pin placer
+# does not see them: in run tile_route_3 four scan inputs on the north edge
+# lay on or beside M5 straps and three egress pins on the east edge beside
+# M6 straps, which left 9 shorts and spacing errors that detailed routing
+# could not remove. Each strap that reaches an edge on a pin layer keeps its
+# stretch of that edge, with 0.2 um beside it, free of pins.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set margin [expr {round(0.2 * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
+set pin_layers [concat $::env(IO_PLACER_H) $::env(IO_PLACER_V)]
+set excluded {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 1021 "no $net_name net for the pin exclusions"
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [lsearch -exact $pin_layers [[$box getTechLayer] getName]] < 0} {
+                continue
+            }
+            set x0 [expr {([$box xMin] - $margin) / double($dbu)}]
+            set x1 [expr {([$box xMax] + $margin) / double($dbu)}]
+            set y0 [expr {([$box yMin] - $margin) / double($dbu)}]
+            set y1 [expr {([$box yMax] + $margin) / double($dbu)}]
+            # An upright strap meets the north and south edges, a level one
+            # the east and west edges
+            if {[$box getDY] > [$box getDX]} {
+                if {[$box yMax] > [$die yMax] - $reach} {
+                    lappend excluded [format "top:%.3f-%.3f" $x0 $x1]
+                }
+                if {[$box yMin] < [$die yMin] + $reach} {
+                    lappend excluded [format "bottom:%.3f-%.3f" $x0 $x1]
+                }
+            } else {
+                if {[$box xMax] > [$die xMax] - $reach} {
+                    lappend excluded [format "right:%.3f-%.3f" $y0 $y1]
+                }
+                if {[$box xMin] < [$die xMin] + $reach} {
+                    lappend excluded [format "left:%.3f-%.3f" $y0 $y1]
+                }
+            }
+        }
+    }
+}
+set excluded [lsort -unique $excluded]
+if {![llength $excluded]} {
+    utl::error FLW 1022 "no power strap reaches a die edge on [join $pin_layers ,]"
+}
+foreach interval $excluded {
+    append ::env(PLACE_PINS_ARGS) " -exclude $interval"
+}
+utl::info FLW 1023 "[llength $excluded] stretches of the edges under power straps kept free of pins"

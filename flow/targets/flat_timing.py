@@ -63,7 +63,7 @@ def session(args, mode, corner):
                TARGETS_TILE_SPEF="" if args.no_spef else os.path.abspath(args.tile_spef),
                TARGETS_LANE_SPEF="" if args.no_spef else os.path.abspath(args.lane_spef),
                TARGETS_LANES=" ".join(target.LANES),
-               TARGETS_SDC=os.path.abspath(args.sdc[mode]),
+               TARGETS_SDC=" ".join(os.path.abspath(sdc) for sdc in args.sdc[mode]),
                TARGETS_FIGURES=files["figures.txt"],
                TARGETS_REPORT=files["paths.rpt"],
                TARGETS_ARRIVALS=files["arrivals.txt"],
@@ -96,8 +96,12 @@ def main(verdict):
     parser.add_argument("--lane-spef", help="lane's 6_final.spef, read once for each copy")
     parser.add_argument("--no-spef", action="store_true",
                         help="time without parasitics while the routed views do not exist")
-    parser.add_argument("--func-sdc", default=os.path.join(target.ROOT, "flow", "sjt_tile", "func.sdc"))
-    parser.add_argument("--shift-sdc", default=os.path.join(target.ROOT, "flow", "sjt_tile", "shift.sdc"))
+    # The modes read the same constraints as sign-off's modes of the tile
+    parser.add_argument("--func-sdc", nargs="+",
+                        default=[os.path.join(target.ROOT, "flow", "sjt_tile", "func.sdc"),
+                                 os.path.join(target.ROOT, "flow", "sjt_tile", "func_mode.sdc")])
+    parser.add_argument("--shift-sdc", nargs="+",
+                        default=[os.path.join(target.ROOT, "flow", "sjt_tile", "shift.sdc")])
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once, four at most")
@@ -108,7 +112,7 @@ def main(verdict):
     args.out = os.path.abspath(args.out)
 
     inputs = [target.need(args.tile_netlist, "tile netlist"), target.need(args.lane_netlist, "lane netlist")]
-    inputs += [target.need(args.sdc[mode], f"{mode} SDC") for mode in args.modes]
+    inputs += [target.need(sdc, f"{mode} SDC") for mode in args.modes for sdc in args.sdc[mode]]
     if args.no_spef:
         verdict.note("timed with no parasitics (--no-spef): these figures are no sign-off figures")
     else:

@@ -53,7 +53,12 @@ if {$::env(TARGETS_TILE_SPEF) ne ""} {
         }
         set name [string trim $line]
         if {[llength [set driver [get_pins -quiet $name]]]} {
+            # A pin on no net, such as a tree's dummy load's output, gives
+            # the null object, which counts as no net
             set net [get_nets -quiet -of_objects $driver]
+            if {$net eq "NULL"} {
+                set net {}
+            }
         } elseif {[llength [get_ports -quiet $name]]} {
             set net [get_nets -quiet $name]
         } else {
@@ -100,7 +105,9 @@ proc keep_mean_arrival {args} {
 }
 trace add execution source leave keep_mean_arrival
 
-source $::env(TARGETS_SDC)
+foreach sdc $::env(TARGETS_SDC) {
+    source $sdc
+}
 trace remove execution source leave keep_mean_arrival
 set_propagated_clock [all_clocks]
 
