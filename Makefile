@@ -207,7 +207,7 @@ handoff:
 	cp $(TILE_FINAL_DB).gds $(HANDOFF)/sjt_tile/sjt_tile.gds
 	cp $(TILE_FINAL_DB).v $(HANDOFF)/sjt_tile/sjt_tile.v
 	cp $(TILE_FINAL_DB).spef $(HANDOFF)/sjt_tile/sjt_tile.spef
-	cp flow/sjt_tile/func.sdc flow/sjt_tile/shift.sdc $(HANDOFF)/sjt_tile/
+	cp flow/sjt_tile/func.sdc flow/sjt_tile/func_mode.sdc flow/sjt_tile/shift.sdc $(HANDOFF)/sjt_tile/
 	for corner in fast typical slow; do \
 	    $(HANDOFF_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/config.mk SJT_SIZES=$(SIZES) \
 	        SJT_TILE_SIZES=$(TILE_SIZES) SJT_LANE_VIEWS=$(TILE_LANE_VIEWS)/base \

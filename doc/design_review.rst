@@ -73,7 +73,7 @@ The Status column says whether that test or run has been carried out, and where 
      - high
      - Lane inputs are registered within 15% of the period and lane outputs come from a register within 25%. The top keeps at least 60% for its wire.
      - The lane's port budgets in its SDC, timed at the lane's placement and sign-off, and the flat timing run across the hierarchy.
-     - budgets in the lane SDC; lane placement in run lane_gp_6; flat timing open
+     - budgets in the lane SDC; lane ports pass sign-off in run lane_signoff_2; flat timing of run tile_route_3 misses hold by up to 10.7 ps from lane outputs to the merge's skid registers, since the top was balanced to the views of the lane's tree (open)
    * - DR-9
      - A 116 x 108 um lane with 4,400 um2 of cells is at 48% only without keep-outs. With 2 um keep-outs and the plan's own flop count the final lane reaches 55 to 58%.
      - medium
@@ -85,7 +85,7 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - The 3% per rail is shared as 0.5% inside the lane and 2.5% from the bumps to the lane pins. Each bump feeds the grid at several points along the straps under its pad.
      - The sign-off IR check at both levels in the first full pass.
-     - open: no IR run yet
+     - lane 0.37% VDD, 0.38% VSS in run lane_signoff_2 (met); tile 3.49% VDD, 3.42% VSS from the bump points in run tile_signoff_2 (open)
    * - DR-11
      - Inner key 7 has 600 records, two outer records have key 7. The sender still holds credits when the join sends repeat with a count from the records received, spends 4 of them first and rewinds from its own last record, so 4 pairs are lost without an error.
      - high
@@ -115,7 +115,7 @@ The Status column says whether that test or run has been carried out, and where 
      - high
      - The address, start flag and configuration cross from request registers that only a new request loads and that ``hresetn`` does not reset. New requests wait four ``hclk`` cycles after ``hresetn`` rises, long after the old one has cleared in the core.
      - Bench run ``fabric_reset``: a fabric reset 0, 1 and 2 ``hclk`` cycles into a start, four times at drifting phase. The start must run whole with its written configuration or not at all. Zero-delay simulation cannot show a mixed capture, so the crossing check at layout covers the structure.
-     - fixed in the RTL; bench run fabric_reset passed; crossing check not yet run
+     - fixed in the RTL; bench run fabric_reset passed; the crossing check passes on the routed tile in run tile_signoff_2
    * - DR-16
      - A core reset of 4 cycles comes while a start's request is still high and its acknowledge crosses. The core leaves reset with its acknowledge cleared and takes the high request as a new start.
      - high
@@ -133,4 +133,4 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - A lane input must not change until 5% of the period (45 ps) after the lanes' mean register arrival. The lane's constraints and sign-off port budget carry it, and the top meets it with its launch register's clock-to-output, its wire and hold padding (specification, Section 8).
      - Lane sign-off hold in both modes, and the top's hold against the lane's Liberty view.
-     - fixed in the constraints; lane hold passes in run lane_signoff_2 (+5.0 ps, func, SS); the top's side is open
+     - fixed in the constraints; lane hold passes in run lane_signoff_2 (+5.0 ps, func, SS); at the top, no hold path into a lane misses in run tile_signoff_2 (lane views of the routed lane), and none is among the 20 worst hold paths of flat timing

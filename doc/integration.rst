@@ -23,7 +23,9 @@ timing              ``sjt_tile_slow.lib``,           one Liberty view per corner
 netlist             ``sjt_tile.v``                   routed netlist, lanes as instances
 parasitics          ``sjt_tile.spef``,               extracted once, since the kit has one set
                     ``sjt_lane.spef``                of rules; the lane's SPEF is read by path
-constraints         ``func.sdc``, ``shift.sdc``      the two timing modes of each level
+constraints         ``func.sdc``, ``shift.sdc``,     the two timing modes of each level;
+                    ``func_mode.sdc``                the tile's functional mode reads
+                                                     ``func_mode.sdc`` after ``func.sdc``
 ==================  ===============================  ===========================================
 
 Both revisions have one outline, one pin placement and one macro placement, so the final revision drops into the base revision's slot.
@@ -57,6 +59,7 @@ A fabric reset alone returns the registers to their reset values while the core 
 
 The tile has 38 scan chains: 6 at the top on ``scan_in[5:0]`` and ``scan_out[5:0]``, and 8 in lane n on bits 6 + 8n to 13 + 8n.
 No chain mixes ``clk`` and ``hclk``. ``scan_en`` shifts every chain at 100 MHz.
+``scan_en`` must stay low throughout functional operation and change only while both clocks run at the shift rate: the tile's functional mode is signed off with it held low, and its own paths into the scan flops and clock gates are timed in neither mode.
 The chains invert, because the kit's scan flop has only an inverted output. The tester takes each chain's length and inversion from the scan report of the build.
 
 6. Revisions

@@ -173,7 +173,7 @@ Port                     Dir   Width  Clock  Function
 ``egr_ins_param``        in    16     clk    count
 ``hsel``                 in    1      hclk   AHB-Lite select
 ``haddr``                in    12     hclk   byte address
-``htrans``               in    2      hclk   transfer type
+``htrans``               in    2      hclk   transfer type; bit 0 is not read
 ``hwrite``               in    1      hclk   write
 ``hsize``                in    3      hclk   transfer size, 010 only
 ``hwdata``               in    32     hclk   write data

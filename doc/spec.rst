@@ -45,7 +45,7 @@ Clock      func period    shift period  Domain
 
 The two clocks are asynchronous.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation on cells and nets and 10% on the SRAM macros, whose timing views are typical only.
-The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1.
+The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In ``func`` ``scan_en`` is 0: it changes only while the clocks run at the shift rate. The tile's sign-off holds it so in ``func``; the lane's times it against a 20% port budget, which the lane meets.
 
 ``rst_n`` is asynchronous. A two-flop synchronizer turns it into the synchronous reset of the ``clk`` domain.
 ``hresetn`` is released synchronously to ``hclk`` and resets the ``hclk`` domain directly, so it carries the AHB-Lite input budget.

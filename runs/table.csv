@@ -38,4 +38,7 @@ tile_route_2,sjt_tile,base,detailed route (lane views from the lane's tree; stop
 lane_signoff_1,sjt_lane,base,full sign-off (SIGNOFF FAIL: structure ir slack clocks electrical),43435,-1.5,-1.5,-42.7,0,0,10713,lane_route_1.rst
 lane_route_6,sjt_lane,base,GDS (router DRC 0; ECO by threshold voltage),43435,3.3,0,0.0,0,0,10411,lane_route_6.rst
 lane_signoff_2,sjt_lane,base,full sign-off (SIGNOFF PASS: 27 passed),43429,3.1,0,4.5,0,0,10320,lane_route_6.rst
-tile_route_3,sjt_tile,base,detailed route (9 router violations after 59 iterations; finish not run),,-98.9,,,0,9,,tile_route_3.rst
+tile_route_3,sjt_tile,base,GDS (9 router markers left where pins stand on power straps; ECO by threshold voltage),39276,-84.6,,-9.1,0,9,6907,tile_route_3.rst
+tile_signoff_1,sjt_tile,base,full sign-off (SIGNOFF FAIL: 21 passed; scan_en timed at 1.1 GHz in func),39276,-110.6,-37760,-11.7,0,4,6907,tile_route_3.rst
+tile_signoff_2,sjt_tile,base,full sign-off (SIGNOFF OPEN: 23 passed; misses in signoff/pending),39276,-78.7,-306.6,-11.7,0,4,6907,tile_route_3.rst
+tile_route_4,sjt_tile,base,global route on routed lane views (detailed route started; not recorded),,-5.8,,1.7,0,,,tile_route_4.rst

@@ -88,16 +88,175 @@ The router stopped after 59 iterations with 9 violations left on M4 to M6,
 found nothing. The 9 markers are in ``5_route_drc.rpt`` and have not been
 read yet. The finish stage was started on this database.
 
-5. Not run
-==========
+5. Finish
+=========
 
-The finish stage (the ECO round, fill, final report and GDS), the tile's
-``signoff`` run, flat timing and flat insertion delay on the routed views,
-the routing targets on the routed databases, and the four-state and scan
-checks on the tile's routed netlist did not fit in this session. The lane's
-views written from its routed database with its SPEF (one corner a session)
-are ready for the tile's sign-off; against the views from the lane's tree
-that the tile was built on, the lane's clock-to-output is about 30 ps
-shorter (``mrg_valid`` 398.1 ps against 428.6 ps, slow corner, smallest
-load), so the top's balance to the lane's registers is about 30 ps off and
-hold from the top into the lanes must be read on the routed views.
+The finish stage ran on the routed database with the lane's views written
+from its routed database (``6_final.odb`` and its SPEF, one corner a
+session), copied over the views of the lane's tree. Three faults stopped
+or spoiled it, each mended in the ECO round and the stage run again:
+
+* repair_timing's threshold-voltage swap starts incremental global
+  routing, and stopped the round with a segmentation fault in
+  ``GlobalRouter::addDirtyNet``. The round now makes its own swaps.
+* ``global_connect`` skips cells marked dont_touch (ODB-0383), which the
+  tile's post-tree step sets on every clock buffer, so 4,004 supply pins of
+  2,002 gated-clock buffers were on no net.
+* The trunk buffers drive nets named after themselves, so the netlist held
+  a cell and a net of one name, which Yosys and Icarus refuse (434 nets).
+
+The ECO round (``5_3_eco.txt``), slow corner with ``scan_en`` held low for
+setup::
+
+    setup_wns_before_ps          -106.5
+    hold_wns_before_ps           -16.3
+    setup_swaps                  1065
+    slvt_share_after             0.163
+    hold_drivers_swapped         4
+    setup_wns_after_ps           -84.6
+    hold_wns_after_ps            -9.1
+    held_cells_connected         2002
+    nets_renamed                 434
+
+The final report (``6_final_figures.txt``, one SPEF per corner, with
+``scan_en`` free as in the flow's constraints)::
+
+    setup_wns_slow_ps        -93.6
+    setup_tns_slow_ps        -13100.3
+    hold_wns_fast_ps         -9.1
+    hold_wns_slow_ps         -8.3
+    setup_wns_fast_ps        155.8
+
+Fill, the final report and the GDS merge completed; ``6_final.gds`` holds
+the four routed lanes from run lane_route_6.
+
+6. Router markers
+=================
+
+The 9 markers of ``5_route_drc.rpt`` all lie where a pin meets a power
+strap at the die edge. Pins ``scan_in[3]``, ``scan_in[11]`` to
+``scan_in[13]`` on the north edge stand on or beside VSS straps of M5
+(140.64 to 140.76 um and 151.44 to 151.56 um), and ``egr_data[41]``,
+``[44]`` and ``[93]`` on the east edge beside the M6 straps at 140.77 to
+141.44 um. The pin placer does not see the straps, and the router cannot
+move a pin. ``tile_pins.tcl`` now keeps each edge's stretch under a strap
+free of pins, for the next run.
+
+7. Sign-off
+===========
+
+Run tile_signoff_1 read the layout after the first finish and stopped its
+netlist checks on a net and a cell of one name; its grid check found the
+4,004 open supply pins (Section 5). After the finish ran again, it gave::
+
+    SIGNOFF FAIL sjt_tile (not signed off): 21 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, slack
+
+Three of its failures were the configuration's:
+
+* structure: ``htrans[0]`` is read by no logic. An AHB-Lite slave acts on
+  NONSEQ and SEQ alone, so it is now listed under ``[[allow]]``.
+* crossings: the base lane's tied-low ``flt_drop`` and ``sts_built`` reach
+  the counters with no clock in the lane's view (now listed as static), and
+  the shift-mode entry for ``rst_n`` matched nothing, since sign-off
+  searches no crossings in shift (removed).
+* slack: the functional mode timed ``scan_en`` at 1.1 GHz into every scan
+  flop and every lane's ``scan_en`` pin (296 ps of setup in the lane's view):
+  -110.6 ps at 1,110 endpoints. ``func_mode.sdc`` now holds it low in the
+  functional mode, as in functional operation.
+
+Run tile_signoff_2, with those changes and ``signoff/pending`` in place, is
+the full pass's record of the tile (result line and figures in Section 9).
+Its misses, each a row of ``signoff/pending``:
+
+==============================  ===========================================
+Check                           Figure and cause
+==============================  ===========================================
+setup, func, SS                 -78.7 ps on 9 clock-gate enables in the
+                                router and the merge's skid FIFOs
+hold, every mode and corner     -11.7 ps (SS) on 2 to 4 direct input
+                                registers of ``ing_data``
+macros                          the layout was made with the abstract of the
+                                lane's tree, not the routed lane's
+routing                         5 shorts and 4 spacing markers of pins on
+                                power straps at the north and east edges
+LVS                             3 shorts: the pins above, and
+                                ``ing_ins_param[2]`` into ``u_lane0``
+DRC                             4 markers of M4.S.2 inside lanes 1 and 3 at
+                                a bank SRAM's west edge
+IR                              3.49% VDD, 3.42% VSS against 2.5%
+==============================  ===========================================
+
+The crossing check passes on the routed netlist, its synchronizer and
+qualified entries traced (DR-15). Hold into the lanes passes on the views
+of the routed lane (DR-18, the top's side).
+
+8. Own checks on the routed netlists
+====================================
+
+``make targets`` on the routed lane (lane_route_6) and tile, slow corner
+unless named::
+
+    setup_slack_func_slow_ps             -78.7
+    hold_slack_func_slow_ps              -23.8
+    hold_slack_func_fast_ps              -7.7
+    hold_slack_shift_slow_ps             -20.6
+    hold_slack_shift_fast_ps             -1.7
+    clock_insertion_max_ps               502.9
+    clock_insertion_min_ps               420.3
+    clock_skew_ps                        82.6
+    clock_insertion_max_fast_ps          332.4
+    clock_skew_fast_ps                   51.8
+    channel_west_um                      11.976
+    lane_slvt_share_pct                  22.86
+    top_slvt_share_pct                   17.81
+    tile_slvt_share_pct                  21.95
+    tile_ports_misplaced                 0
+
+Flat timing reads both netlists and SPEFs (the lane's once a copy, by
+path) and the same modes as sign-off. Its hold misses that sign-off does
+not see run from lane outputs to the merge's skid registers (-10.7 ps
+slow, -7.7 ps fast): the top was balanced to the views of the lane's tree,
+whose latency is about 30 ps over the routed lane's. None of the 20 worst
+hold paths of any mode and corner ends in a lane.
+
+The four-state check and the scan shift pass on the tile's routed netlist
+with the routed lane's::
+
+    XCHECK sampled 899 clk and 327 hclk cycles, 0 unknown
+    TRACE 38 chains hold 42730 of 42730 flops
+    SCAN chain 0: 2014 flops, inverting 0, 0 of 48 bits wrong
+    PASS scan shift of sjt_tile (450 s)
+
+``make handoff`` wrote GDS, LEF, Liberty of three corners (one session a
+corner), netlist, SPEF and constraints of both levels.
+
+9. Sign-off result
+==================
+
+Run tile_signoff_2 (``signoff run signoff/sjt_tile.toml -j 8 --record``,
+57 minutes beside detailed routing of run tile_route_4)::
+
+    SIGNOFF OPEN sjt_tile (not signed off): 23 passed; open: macros, routing, ir, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=6907.3 wire_length_um=4.5245e+05 power_mw=192.93 period_ns=0.909 setup_slack_ns=-0.07874 hold_slack_ns=-0.011659 timed_endpoints=43582 exceptions=10 ...
+
+The following table gives its figures against run tile_signoff_1.
+
+==============================  ==================  ==================
+Figure                          tile_signoff_1      tile_signoff_2
+==============================  ==================  ==================
+checks passed                   21                  23
+setup, func, SS                 -110.6 ps           -78.7 ps
+setup endpoints missing         1,110               9
+hold, worst mode and corner     -11.7 ps            -11.7 ps
+static drop VDD / VSS           3.49% / 3.42%       3.49% / 3.42%
+DRC, judged rules               4                   4
+cell area (top)                 6,907.3 um2         6,907.3 um2
+wire length (top)               452,453 um          452,453 um
+power (lanes included)          192.9 mW            192.9 mW
+==============================  ==================  ==================
+
+The setup figure changed with the functional mode's case analysis only;
+the layout is the same. The DRC deck ran on 191 of the die's 952 windows.
+The worst drop node of each rail is a lane's single current node at its
+centre, which carries the lane's whole 61 mA; the top's own cells drop at
+most 1.79% on VDD (12.5 mV).
