@@ -181,8 +181,10 @@ routing                         5 shorts and 4 spacing markers of pins on
                                 power straps at the north and east edges
 LVS                             3 shorts: the pins above, and
                                 ``ing_ins_param[2]`` into ``u_lane0``
-DRC                             4 markers of M4.S.2 inside lanes 1 and 3 at
-                                a bank SRAM's west edge
+DRC                             4 markers of M4.S.2 inside lanes 1 and 3: a
+                                signal wire on M4 ends 36 nm from the M4
+                                enclosure of a bank SRAM grid's VIA45 array
+                                (deck: 40 nm)
 IR                              3.49% VDD, 3.42% VSS against 2.5%
 ==============================  ===========================================
 
