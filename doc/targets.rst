@@ -64,8 +64,9 @@ It reads the lane's final netlist once as the module ``sjt_lane``, links the til
 It reads the tile's SPEF and then the lane's SPEF once for each copy with ``read_spef -path u_laneN``.
 A run without SPEF fails unless ``--no-spef`` is given, and then every script that reads its results notes that its figures are no sign-off figures.
 
-The constraints are the tile's ``flow/sjt_tile/func.sdc`` and ``shift.sdc``, read with the clocks propagated, so the port budgets count from the mean clock arrival over every register of the tile, the lanes' included.
+The constraints are those of sign-off's modes of the tile: ``flow/sjt_tile/func.sdc`` followed by ``func_mode.sdc`` (``scan_en`` held low) in func, and ``shift.sdc`` in shift, read with the clocks propagated, so the port budgets count from the mean clock arrival over every register of the tile, the lanes' included.
 Each ``at_mean_arrival`` answer is kept after its first call, because every call walks all clock paths and nothing that moves a clock arrival follows the first call in either SDC.
+A driver whose pin is on no net, such as the output of a tree's dummy load, counts as a driver with no load.
 The run buffers get the 10% derate of a typical-only view, as in the lane's own constraints, since the tile's SDC sees no run buffer.
 
 The following table lists the keys of each session, with ``MODE_CORNER`` in place (for example ``setup_slack_func_slow_ps``).
@@ -177,34 +178,36 @@ Case                          Script                  Bad input                 
 ``clock_stale_inputs``        ``clock_insertion.py``  a netlist touched after the timing run            error, exit 2
 ============================  ======================  ================================================  ==============================
 
-10. Figures at placement
-========================
+10. Figures on the routed databases
+===================================
 
-No routed database exists yet. The scripts were run on the globally placed databases of the base revision (``3_3_place_gp``), and flat timing on netlists written from them by ``flow/targets/netlist.tcl`` with parasitics that ``estimate_parasitics -placement`` wrote.
-Neither level has a clock tree at that stage, so the timing and clock figures below show only that the sessions run, and none of them is a sign-off figure.
-The following table lists the figures.
+``make targets`` ran on the routed lane of run lane_route_6 and the routed tile of run tile_route_3, with their SPEF, in the session of commit 2937240 (run record tile_route_3, Section 8).
+The following table lists the figures against those at global placement, which had no clock tree.
 
 ==================================  ===============  ===============  ==================================
-Key                                 Base             Final            Verdict
+Key                                 Placement        Routed           Verdict on the routed databases
 ==================================  ===============  ===============  ==================================
-``start_utilization_pct``           47.92            50.00            pass
+``start_utilization_pct``           47.92            48.64            pass
 ``channel_west_um``                 11.976           11.976           pass
 ``channel_east_um``                 11.976           11.976           pass
-``lane_slvt_share_pct``             23.58            23.76            pass
-``top_slvt_share_pct``              17.08            17.09            pass
-``tile_slvt_share_pct``             22.46            22.65            pass
+``lane_slvt_share_pct``             23.58            22.86            pass
+``top_slvt_share_pct``              17.08            17.81            pass
+``tile_slvt_share_pct``             22.46            21.95            pass
 ``lanes_misoriented``               0                0                pass, every other pin and slot key 0
-``clock_insertion_max_ps``          44,503           not run          fail, no clock tree
-``clock_skew_ps``                   32,989           not run          fail, no clock tree
-``setup_slack_func_slow_ps``        -41,539          not run          fail, no clock tree
-``hold_slack_func_slow_ps``         -30,269          not run          fail, no clock tree
-``unannotated_loaded_drivers``      0                not run          pass in all four sessions
+``clock_insertion_max_ps``          44,503           502.9            pass
+``clock_skew_ps``                   32,989           82.6             pass
+``setup_slack_func_slow_ps``        -41,539          -78.7            fail (pending)
+``hold_slack_func_slow_ps``         -30,269          -23.8            fail (pending)
+``hold_slack_func_fast_ps``         not kept         -7.7             fail (pending)
+``hold_slack_shift_slow_ps``        not kept         -20.6            fail (pending)
+``hold_slack_shift_fast_ps``        not kept         -1.7             fail (pending)
+``unannotated_loaded_drivers``      0                0                pass in all four sessions
 ==================================  ===============  ===============  ==================================
 
-The flat sessions linked 41,779 cells in each lane copy and found 42,522 clock pins on ``clk`` and 141 on ``hclk``, with no unclocked pin.
-Of the pins on ``clk``, 8,112 lie in each lane copy and 26 are SRAM clock pins.
-Each session left 65 drivers without parasitics, all of them on nets with no load.
-The four sessions side by side took about 13 minutes, the two func sessions longest.
+The starting utilization is read at each run's floorplan, so it follows that run's netlist and not its routing.
+The flat sessions found 42,522 clock pins on ``clk`` and 234 on ``hclk``, with no unclocked pin, 8,112 in each lane copy and 26 SRAM clock pins.
+Each session left 3,771 drivers without parasitics, all on nets with no load (the trees' dummy loads and ``htrans[0]``).
+The setup misses are clock-gate enables in the router and the merge's skid FIFOs. The hold misses are direct input registers of ``ing_data`` and, in func, lane outputs into the merge's skid registers, since the top was balanced to the views of the lane's tree, whose latency is about 30 ps over the routed lane's.
 
 11. Limits of the scripts
 =========================
