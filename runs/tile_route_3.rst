@@ -188,6 +188,13 @@ DRC                             4 markers of M4.S.2 inside lanes 1 and 3: a
 IR                              3.49% VDD, 3.42% VSS against 2.5%
 ==============================  ===========================================
 
+The M4.S.2 markers are the lane's own: in the lane's GDS an M4 wire ends
+at x = 84.522 um and the M4 enclosure of the VIA45 array over a bank SRAM
+starts at 84.558 um, at both places (lane coordinates 84.54, 33.86 and
+84.54, 23.14). Two more draws of the lane's deck (``signoff run
+signoff/sjt_lane.toml --only drc --seed 2`` and ``--seed 3``, 40 windows
+each) passed; which windows they drew was not read.
+
 The crossing check passes on the routed netlist, its synchronizer and
 qualified entries traced (DR-15). Hold into the lanes passes on the views
 of the routed lane (DR-18, the top's side).
