@@ -21,3 +21,16 @@ foreach inst [$block getInsts] {
 if {$open} {
     utl::error FLW 932 "$open supply pins are unconnected"
 }
+
+# Supply vias keep 1 um clear of every SRAM's signal pins (check_macro_vias.tcl)
+source $::env(SJT_ROOT)/flow/scripts/check_macro_vias.tcl
+set sjt_srams {}
+foreach master {fakeram_256x64 fakeregfile_128x64} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend sjt_srams $master
+            break
+        }
+    }
+}
+sjt_require_macro_vias $sjt_srams 1.0

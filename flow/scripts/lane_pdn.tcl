@@ -28,12 +28,24 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # ===========================================================================
 # Macros
 # ===========================================================================
-# The banks are turned a quarter, so their M4 supply bars run upright under
-# the M5 straps; they are joined from the M6 straps through a via stack
+# The SRAMs' M4 supply bars run east and west across the whole macro, from
+# 48 nm inside the edge that holds the signal pins. Each macro grid has M5
+# straps of its own, 1.5 um in from the macro's west edge at the grid's
+# pitch, and joins the bars at those crossings only, then M5 to the M6
+# straps. Joining the bars straight to the M6 straps above them laid via
+# arrays along each bar's whole length, whose M4 enclosure stood 36 nm from
+# signal wires ending at neighbouring pins (M4 spacing 40 nm, run
+# lane_signoff_2's markers read in the tile's GDS). The first and last
+# straps stand at least 1 um from the pin edge in every orientation, which
+# check_grid.tcl holds for every SRAM.
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE \
     -halo {2 2 2 2}
-add_pdn_connect -grid banks -layers {M4 M6}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 define_pdn_grid -name run_buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {2 2 2 2}
+add_pdn_stripe -grid run_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid run_buffers -layers {M4 M5}
+add_pdn_connect -grid run_buffers -layers {M5 M6}
