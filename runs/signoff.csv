@@ -23,16 +23,16 @@ sjt_tile,bench_merge_rate,0.9927
 sjt_tile,bench_partition_rate,1.9996
 sjt_tile,bench_steady_from_ns,4522.7
 sjt_tile,bench_steady_to_ns,19415.8
-sjt_tile,cell_area_um2,6907.33
+sjt_tile,cell_area_um2,6898.63
 sjt_tile,core_area_um2,92567.4
 sjt_tile,die_area_um2,92599.4
 sjt_tile,excepted_endpoints,628
 sjt_tile,exceptions,10
-sjt_tile,hold_slack_ns,-0.011659
+sjt_tile,hold_slack_ns,-0.021936
 sjt_tile,max_delays_ns,10.909
 sjt_tile,period_ns,0.909
-sjt_tile,power_mw,192.929
-sjt_tile,setup_slack_ns,-0.07874
+sjt_tile,power_mw,192.817
+sjt_tile,setup_slack_ns,-0.016555
 sjt_tile,synth_cells,35348
 sjt_tile,timed_endpoints,43582
-sjt_tile,wire_length_um,452453
+sjt_tile,wire_length_um,451152

@@ -41,4 +41,5 @@ lane_signoff_2,sjt_lane,base,full sign-off (SIGNOFF PASS: 27 passed),43429,3.1,0
 tile_route_3,sjt_tile,base,GDS (9 router markers left where pins stand on power straps; ECO by threshold voltage),39276,-84.6,,-9.1,0,9,6907,tile_route_3.rst
 tile_signoff_1,sjt_tile,base,full sign-off (SIGNOFF FAIL: 21 passed; scan_en timed at 1.1 GHz in func),39276,-110.6,-37760,-11.7,0,4,6907,tile_route_3.rst
 tile_signoff_2,sjt_tile,base,full sign-off (SIGNOFF OPEN: 23 passed; misses in signoff/pending),39276,-78.7,-306.6,-11.7,0,4,6907,tile_route_3.rst
-tile_route_4,sjt_tile,base,global route on routed lane views (detailed route started; not recorded),,-5.8,,1.7,0,,,tile_route_4.rst
+tile_route_4,sjt_tile,base,GDS (router 0 violations after 19 iterations; ECO by threshold voltage),39190,-19.2,,-16.9,0,0,6899,tile_route_4.rst
+tile_signoff_3,sjt_tile,base,full sign-off (SIGNOFF FAIL: 21 passed; slew after the ECO; misses in signoff/pending),39190,-16.6,-22.7,-21.9,0,4,6899,tile_route_4.rst
