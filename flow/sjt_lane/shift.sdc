@@ -11,9 +11,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every scan flop takes its chain input while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # ===========================================================================
 # Drivers, loads and derates
 # ===========================================================================
@@ -34,10 +31,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set inputs {}
 set scan_inputs {}
 foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if {[string match scan_in* $name]} {
+    if {[string match scan_* [get_full_name $port]]} {
         lappend scan_inputs $port
-    } elseif {$name ne "scan_en"} {
+    } else {
         lappend inputs $port
     }
 }
@@ -47,6 +43,9 @@ set outputs [all_outputs]
 # arrival, since the top launches them from the same registers in shift
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $inputs
 set_input_delay {*}[at_mean_arrival clk] -min 45 $inputs
+
+# scan_en is left free rather than held high, so that its paths to every scan
+# flop's SE and every clock gate's test enable are timed at the shift rate
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max [expr {0.20 * $period}] $outputs

@@ -12,9 +12,6 @@ create_clock -name hclk -period $period [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Every scan flop takes its chain input while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # ===========================================================================
 # Drivers, loads and derates
 # ===========================================================================
@@ -52,6 +49,16 @@ set_input_delay {*}[at_mean_arrival hclk] -max $outside $hclk_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0 $hclk_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max $outside $hclk_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $hclk_outputs
+
+# scan_en is left free rather than held high, so that its paths to every scan
+# flop's SE, every clock gate's test enable and every lane's scan_en pin are
+# timed at the shift rate. It counts from both clocks, so that the hclk
+# registers of chain 5 keep a hold check too. The launch from the other clock
+# falls under the crossing bound below.
+set_input_delay {*}[at_mean_arrival clk] -max $outside [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -max $outside [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -min 0 [get_ports scan_en]
 
 # ===========================================================================
 # Core reset

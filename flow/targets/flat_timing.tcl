@@ -135,8 +135,8 @@ check_setup -verbose >> $report
 # ===========================================================================
 # Clock arrival at every register and SRAM clock pin
 # ===========================================================================
-# Registers behind a clock gate whose test enable is held at 1 see no edge
-# in OpenSTA, so the arrivals are taken in func mode only
+# The clock tree is the same in both modes, so the arrivals are taken in
+# func mode only
 if {$::env(TARGETS_MODE) ne "func"} {
     close $figures
     exit
