@@ -258,6 +258,7 @@ def partition_cases():
     channels, dropped = model.partition(probe, model.FILTER_PROBE, open_filter)
     assert dropped == 0
     write_expected("filter_probe_open", channels)
+    filter_workloads(build)
 
     # Eight buckets a lane, spread over the bucket numbers. The first part cycles over the lanes and
     # their buckets, so every lane fills its storage at the same pace while the receiver withholds
@@ -282,6 +283,93 @@ def partition_cases():
             records.append(model.record(rng.choice(pools[chan]), row_rng.getrandbits(32)))
     partition_case("partition_chains", records, 0x35, 0x6A, MIXED, pause=pause)
     write_expected("partition_chains", model.partition(records)[0])
+
+
+def filter_workloads(earlier_build):
+    """Full-rate build and probe cases, sent after filter_build has set some of the bits."""
+    rng = random.Random(53)
+    chosen = [set(rng.sample(range(model.FILTER_BITS), model.FILTER_BITS // 2)) for _ in range(model.LANES)]
+    earlier = model.JoinFilter()
+    earlier.build(earlier_build)
+
+    def spot(key):
+        return model.lane_of(key), model.filter_index(key)
+
+    def hit(key):
+        lane, index = spot(key)
+        return index in chosen[lane]
+
+    def miss(key):
+        return not hit(key)
+
+    # A miss on a bit that filter_build set is kept only by a filter that the next build did not clear
+    def stale(key):
+        lane, index = spot(key)
+        return miss(key) and (earlier.bits[lane] >> index) & 1 == 1
+
+    def draw(test, lane=None):
+        while True:
+            key = rng.getrandbits(32)
+            if test(key) and lane in (None, model.lane_of(key)):
+                return key
+
+    # Build: half of every lane's bits, each set by at least one key
+    cover = {}
+    while len(cover) < model.LANES * model.FILTER_BITS // 2:
+        key = draw(hit)
+        cover.setdefault(spot(key), key)
+    keys = list(cover.values()) + [draw(hit) for _ in range(8192 - len(cover))]
+    rng.shuffle(keys)
+    load = [model.record(key, 0x40000 + index) for index, key in enumerate(keys)]
+    partition_case("filter_load", load, 0x52, 0x31, 0, model.FILTER_BUILD, pause=256)
+    load_filter = model.JoinFilter()
+    write_expected("filter_load", model.partition(load, model.FILTER_BUILD, load_filter)[0])
+
+    # Probe at full rate: four hits and four misses in every eight rows, so half of any window is kept,
+    # and two rows of every eight for each lane. Beats of two hits, two misses and one of each come in
+    # turn. Hits alternate between build keys and other keys on set bits, misses between stale and
+    # fresh bits.
+    kept = (1, 1, 0, 0, 1, 0, 0, 1)
+    by_lane = [[key for key in keys if model.lane_of(key) == lane] for lane in range(model.LANES)]
+    chosen_masks = [sum(1 << index for index in chosen[lane]) for lane in range(model.LANES)]
+    stale_lanes = [lane for lane in range(model.LANES) if earlier.bits[lane] & ~chosen_masks[lane]]
+    stream = []
+    for index in range(12288):
+        if index % 8 == 0:
+            lanes = [lane for lane in range(model.LANES) for _ in range(2)]
+            rng.shuffle(lanes)
+        lane = lanes[index % 8]
+        turn = index // 2 % 2
+        if kept[index % 8]:
+            key = rng.choice(by_lane[lane]) if turn else draw(hit, lane)
+        elif turn and lane in stale_lanes:
+            key = draw(stale, lane)
+        else:
+            key = draw(miss, lane)
+        stream.append(model.record(key, 0x60000 + index))
+    partition_case("filter_stream", stream, 0x19, 0x64, 0, model.FILTER_PROBE)
+    channels, dropped = model.partition(stream, model.FILTER_PROBE, load_filter)
+    assert dropped == len(stream) // 2
+    uncleared = model.JoinFilter()
+    uncleared.build(earlier_build + load)
+    assert model.partition(stream, model.FILTER_PROBE, uncleared)[1] < dropped
+    write_expected("filter_stream_built", channels, dropped=dropped)
+    write_expected("filter_stream_open", model.partition(stream)[0])
+
+    # One row in eight kept. The kept rows fit every lane's 1,024 records of storage with room to
+    # spare, while the rows sent to each lane do not.
+    sieve = []
+    for index in range(6144):
+        key = draw(hit) if index % 8 == 5 else draw(miss)
+        sieve.append(model.record(key, 0x80000 + index))
+    partition_case("filter_sieve", sieve, 0x0B, 0x70, LAST_WITH_DATA, model.FILTER_PROBE)
+    channels, dropped = model.partition(sieve, model.FILTER_PROBE, load_filter)
+    for lane in range(model.LANES):
+        sent = sum(1 for value in sieve if model.lane_of(model.key_of(value)) == lane)
+        left = sum(len(records) for chan, records in channels.items() if chan >> 6 == lane)
+        assert sent > 1024 + 256 and left < 256
+    write_expected("filter_sieve_built", channels, dropped=dropped)
+    write_expected("filter_sieve_open", model.partition(sieve)[0])
 
 
 # ---------------------------------------------------------------------------

@@ -1110,6 +1110,12 @@ module sjt_tile_tb;
         meter_on = 1'b1;
     endtask
 
+    // Records in and out per cycle over the input's window
+    function automatic void steady_rates(output real rate_in, output real rate_out);
+        rate_in = real'(meter_in_high - meter_in_low) / real'(meter_in_high_edge - meter_in_low_edge);
+        rate_out = real'(meter_out_at_in_high - meter_out_at_in_low) / real'(meter_in_high_edge - meter_in_low_edge);
+    endfunction
+
     // -----------------------------------------------------------------------
     // AHB-Lite master
     // -----------------------------------------------------------------------
@@ -1462,6 +1468,7 @@ module sjt_tile_tb;
         load_case(name, expect_name);
         case_inputs = case_inputs * case_laps;
         expect_total = expect_total * case_laps;
+        expect_dropped = expect_dropped * case_laps;
         operations += 1;
         if (hold_inner_last) begin
             hold_last_sid = case_inner_sid;
@@ -1721,8 +1728,7 @@ module sjt_tile_tb;
         end_case(1'b0, 1'b1);
         case_laps = 1;
         check_grants();
-        rate_in = real'(meter_in_high - meter_in_low) / real'(meter_in_high_edge - meter_in_low_edge);
-        rate_out = real'(meter_out_at_in_high - meter_out_at_in_low) / real'(meter_in_high_edge - meter_in_low_edge);
+        steady_rates(rate_in, rate_out);
         $display("partition_even: %0.4f records per cycle in, %0.4f out", rate_in, rate_out);
         $display("FIGURE partition_rate %0.4f", rate_in < rate_out ? rate_in : rate_out);
         if (rate_in < PARTITION_RATE_MIN || rate_out < PARTITION_RATE_MIN) begin
@@ -2569,13 +2575,29 @@ module sjt_tile_tb;
         $display("merge_unusable: %0d records on runs beyond LANE_WAYS dropped", rogue_sent);
     endtask
 
+    bit          window_drops_read = 1'b0;
+    logic [31:0] window_drops_low = '0;
+    logic [31:0] window_drops_high = '0;
+
     task automatic test_filter();
         logic [31:0] status;
+        logic [31:0] count;
         logic [3:0]  built;
+        bit          error;
+        real         rate_in;
+        real         rate_out;
+        real         rate_dropped;
+        real         rate;
+        string       stream_expect;
+        string       sieve_expect;
 `ifdef SJT_JOIN_FILTER
         built = 4'hF;
+        stream_expect = "filter_stream_built";
+        sieve_expect = "filter_sieve_built";
 `else
         built = 4'h0;
+        stream_expect = "filter_stream_open";
+        sieve_expect = "filter_sieve_open";
 `endif
         // Build, then a core reset, then a probe that must drop nothing
         run_case("filter_build", "filter_build", CREDITS_AMPLE, 3);
@@ -2594,6 +2616,25 @@ module sjt_tile_tb;
         end
         run_case("filter_probe", "filter_probe_open", CREDITS_AMPLE, 3);
 
+        // Both resets between build and probe. The core reset clears the flags, so nothing is dropped.
+        run_case("filter_build", "filter_build", CREDITS_AMPLE, 3);
+        core_reset_assert();
+        fabric_reset_assert();
+        wait_clk(20);
+        wait_clear_hclk_edge();
+        ahb_access(REG_OPERATION, 1'b0, 32'h0, SIZE_WORD, 1'b1, 1'b1, status, error);
+        if (error || status != 32'h0) begin
+            fail($sformatf("OPERATION reads %08h, error %0d, in the first cycle after both resets", status, error));
+        end
+        core_reset_release();
+        wait_clk(6);
+        wait_hclk(4);
+        ahb_read(REG_STATUS, status);
+        if (status[7:4] != 4'h0) begin
+            fail($sformatf("built flags %h after both resets", status[7:4]));
+        end
+        run_case("filter_probe", "filter_probe_open", CREDITS_AMPLE, 3);
+
         // Build and probe back to back
         run_case("filter_build", "filter_build", CREDITS_AMPLE, 3);
 `ifdef SJT_JOIN_FILTER
@@ -2606,6 +2647,99 @@ module sjt_tile_tb;
             fail($sformatf("built flags %h after a probe, expected %h", status[7:4], built));
         end
         $display("filter: %0d rows dropped by the probe", expect_dropped);
+
+        // Full-rate build over a filter that an earlier build set. The start clears the flags, and
+        // the input holds at its pause index while STATUS is read.
+        answer_delay = 2;
+        start_case("filter_load", "filter_load", CREDITS_AMPLE);
+        start_meter(0, 0, case_inputs / 6, case_inputs * 5 / 6);
+        for (int waited = 0; waited < 4000 && records_sent < case_pause; waited++) begin
+            @(posedge clk);
+        end
+        ahb_read(REG_STATUS, status);
+        if (records_sent != case_pause || !status[0] || status[7:4] != 4'h0) begin
+            fail($sformatf("filter_load: STATUS %08h with %0d of %0d records in", status, records_sent, case_inputs));
+        end
+        source_gate_edge[case_in_sid] = 0;
+        end_case(1'b0, 1'b1);
+        check_grants();
+        steady_rates(rate_in, rate_out);
+        rate = rate_in < rate_out ? rate_in : rate_out;
+        $display("filter_load: %0.4f records per cycle in, %0.4f out", rate_in, rate_out);
+        $display("FIGURE filter_build_rate %0.4f", rate);
+        if (rate < PARTITION_RATE_MIN) begin
+            fail($sformatf("filter_load: %0.4f records per cycle, below %0.2f", rate, PARTITION_RATE_MIN));
+        end
+
+        // Fabric reset alone between build and probe. The core keeps its filters and their flags.
+        fabric_reset_assert();
+        wait_hclk(3);
+        wait_clear_hclk_edge();
+        ahb_access(REG_STATUS, 1'b0, 32'h0, SIZE_WORD, 1'b1, 1'b1, status, error);
+        if (error || status[0] || status[7:4] != built) begin
+            fail($sformatf("STATUS reads %08h, error %0d, in the first cycle after a fabric reset", status, error));
+        end
+        ahb_expect(REG_OPERATION, 32'h0, "OPERATION after a fabric reset between build and probe");
+
+        // Full-rate probe, half of whose rows miss, sent twice over. The rows that leave the partitioner
+        // are the records out and the rows dropped, which DROP_COUNT gives at each end of the window.
+        answer_delay = 2;
+        case_laps = 2;
+        start_case("filter_stream", stream_expect, CREDITS_AMPLE);
+        start_meter(0, 0, case_inputs / 6, case_inputs * 5 / 6);
+        window_drops_read = 1'b0;
+        fork
+            begin
+                wait (meter_in_low_edge != 0);
+                ahb_read(REG_DROP_COUNT, window_drops_low);
+                wait (meter_in_high_edge != 0);
+                ahb_read(REG_DROP_COUNT, window_drops_high);
+                window_drops_read = 1'b1;
+            end
+        join_none
+        end_case(1'b0, 1'b1);
+        case_laps = 1;
+        check_grants();
+        if (!window_drops_read) begin
+            fail("filter_stream: DROP_COUNT not read at both ends of the window");
+        end
+        ahb_read(REG_DROP_COUNT, count);
+        steady_rates(rate_in, rate_out);
+        rate_dropped = real'(window_drops_high - window_drops_low) / real'(meter_in_high_edge - meter_in_low_edge);
+        rate = rate_out + rate_dropped < rate_in ? rate_out + rate_dropped : rate_in;
+        $display("filter_stream: %0d rows probed, %0d dropped by the model, DROP_COUNT %0d", case_inputs,
+                 expect_dropped, count);
+        $display("filter_stream: %0.4f records per cycle in, %0.4f out, %0.4f rows dropped", rate_in, rate_out,
+                 rate_dropped);
+        $display("FIGURE filter_rows_probed %0d", case_inputs);
+        $display("FIGURE filter_rows_dropped %0d", expect_dropped);
+        $display("FIGURE filter_drop_count %0d", count);
+        $display("FIGURE filter_probe_rate %0.4f", rate);
+        if (rate < PARTITION_RATE_MIN) begin
+            fail($sformatf("filter_stream: %0.4f records per cycle in, %0.4f out and %0.4f dropped, below %0.2f",
+                           rate_in, rate_out, rate_dropped, PARTITION_RATE_MIN));
+        end
+
+`ifdef SJT_JOIN_FILTER
+        // Rows that miss take no bank space. With no output credit every row still goes in, although
+        // the rows that each lane receives are more than its storage holds.
+        answer_delay = 2;
+        start_case("filter_sieve", sieve_expect, CREDITS_NONE);
+        wait_inputs_ended(8000);
+        if (records_sent != case_inputs || out_received != 0) begin
+            fail($sformatf("filter_sieve: %0d of %0d rows in and %0d out with no output credit", records_sent,
+                           case_inputs, out_received));
+        end
+        credit_mode = CREDITS_AMPLE;
+        end_case(1'b0, 1'b1);
+        check_grants();
+`else
+        run_case("filter_sieve", sieve_expect, CREDITS_AMPLE, 2);
+`endif
+        ahb_read(REG_STATUS, status);
+        if (status[7:4] != built) begin
+            fail($sformatf("built flags %h after the probes, expected %h", status[7:4], built));
+        end
     endtask
 
     // -----------------------------------------------------------------------
