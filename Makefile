@@ -76,6 +76,20 @@ finish-lane: route-lane
 	$(LANE_BASE) finish
 	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane base
 
+# Clock tree, routing and GDS of the final revision
+.PHONY: cts-lane-final route-lane-final finish-lane-final
+cts-lane-final: place-lane-final
+	$(LANE_FINAL) cts
+	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane final
+
+route-lane-final: cts-lane-final
+	$(LANE_FINAL) route
+	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane final
+
+finish-lane-final: route-lane-final
+	$(LANE_FINAL) finish
+	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane final
+
 .PHONY: early-lane early-lane-final
 early-lane: gp-lane
 	signoff run signoff/sjt_lane.toml --early $(LANE_RESULTS)/base/3_3_place_gp.odb \
@@ -164,58 +178,160 @@ ci-flow:
 # ===========================================================================
 # Full build and sign-off, outside CI
 # ===========================================================================
-# Every level is rebuilt to GDS, then signed off and measured by the
-# project's own scripts. A failing step is recorded and the rest still run.
-SIGNOFF_RUNS = build/signoff_runs
-FULL_STEP    = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
+# Both revisions of every level are rebuilt to GDS, then signed off and
+# measured by the project's own scripts. A failing step is recorded and the
+# rest still run.
+SIGNOFF_RUNS  = build/signoff_runs
+FULL_STEP     = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
+SIGNOFF_STEPS = 17
 
-.PHONY: signoff
+# The two revisions build side by side, each ORFS run serial on NUM_CORES
+# threads, so a build phase takes twice NUM_CORES. What both chains share
+# (both lanes' synthesis and the outline, then the tile's spine sizes) runs
+# once ahead of them, and -o keeps the chains from running it again at the
+# same time.
+LANE_ROUTED       = LANE_PLACED=$(LANE_RESULTS)/base/6_final.odb LANE_SPEF=$(LANE_RESULTS)/base/6_final.spef
+LANE_ROUTED_FINAL = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/6_final.odb \
+                    LANE_SPEF_FINAL=$(LANE_RESULTS)/final/6_final.spef
+
+.PHONY: signoff signoff-lane signoff-lane-final signoff-tile signoff-tile-final
 signoff:
 	rm -rf $(SIGNOFF_RUNS)
 	mkdir -p $(SIGNOFF_RUNS)
-	-$(FULL_STEP) lane_build $(MAKE) finish-lane
-	-$(FULL_STEP) tile_build $(MAKE) tile-finish LANE_PLACED=$(LANE_RESULTS)/base/6_final.odb \
-	    LANE_SPEF=$(LANE_RESULTS)/base/6_final.spef
+
+	-$(FULL_STEP) lane_synth $(MAKE) sizes
+	-$(MAKE) -k -j2 signoff-lane signoff-lane-final
+	-$(FULL_STEP) tile_synth $(MAKE) tile-sizes $(LANE_ROUTED)
+	-$(MAKE) -k -j2 signoff-tile signoff-tile-final
+
 	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 8
+	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 8
 	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --out $(SIGNOFF_RUNS)/sjt_tile -j 8
+	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 8
+
 	-$(FULL_STEP) targets $(MAKE) targets
+	-$(FULL_STEP) targets_final $(MAKE) targets TARGETS_REVISION=final
 	-$(FULL_STEP) flat_timing $(MAKE) flat-timing
+	-$(FULL_STEP) flat_timing_final $(MAKE) flat-timing TARGETS_REVISION=final
 	-$(FULL_STEP) scan_shift $(MAKE) scan-check
 	-$(FULL_STEP) xcheck_netlist $(MAKE) xcheck-netlist
+	-$(FULL_STEP) def_compare $(MAKE) def-compare
+
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_RUNS)/steps.txt) failed"
-	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq 8
+	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq $(SIGNOFF_STEPS)
+
+# Build chains of one revision each
+signoff-lane:
+	-$(FULL_STEP) lane_build $(MAKE) finish-lane -o sizes
+
+signoff-lane-final:
+	-$(FULL_STEP) lane_final_build $(MAKE) finish-lane-final -o sizes
+
+signoff-tile:
+	-$(FULL_STEP) tile_build $(MAKE) tile-finish $(LANE_ROUTED) -o tile-sizes
+
+signoff-tile-final:
+	-$(FULL_STEP) tile_final_build $(MAKE) tile-finish-final $(LANE_ROUTED_FINAL) -o tile-sizes
+
+# ===========================================================================
+# Outline, pins and macros of the two revisions
+# ===========================================================================
+# Both levels are compared, and the recipe fails after the second if either
+# differs
+# The final revision's pins come from the base revision's placement
+# (flow/*/frozen_pins.tcl, committed). The run names go into their headers.
+FREEZE_LANE_RUN ?= lane_route_7
+FREEZE_TILE_RUN ?= tile_route_4
+
+.PHONY: freeze-pins
+freeze-pins:
+	$(PYTHON) flow/freeze_pins.py $(LANE_RESULTS)/base/3_2_place_iop.tcl --run $(FREEZE_LANE_RUN) \
+	    --out flow/sjt_lane/frozen_pins.tcl
+	$(PYTHON) flow/freeze_pins.py $(TILE_RESULTS)/base/3_2_place_iop.tcl --run $(FREEZE_TILE_RUN) \
+	    --out flow/sjt_tile/frozen_pins.tcl
+
+.PHONY: def-compare
+def-compare:
+	@status=0; \
+	$(PYTHON) flow/def_compare.py $(LANE_RESULTS)/base/6_final.def $(LANE_RESULTS)/final/6_final.def \
+	    --level sjt_lane || status=1; \
+	$(PYTHON) flow/def_compare.py $(TILE_RESULTS)/base/6_final.def $(TILE_RESULTS)/final/6_final.def \
+	    --level sjt_tile || status=1; \
+	exit $$status
 
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
 # GDS, abstract, Liberty of each corner, netlist, SPEF and constraints of
-# both routed levels. The tile's Liberty is written one corner a session.
-HANDOFF       = $(ROOT)/build/handoff
-HANDOFF_VIEW  = $(ORFS) WORK_HOME=$(HANDOFF)/work run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl \
-                'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-TILE_FINAL_DB = $(TILE_RESULTS)/base/6_final
+# each mode, for both routed levels of each revision. The Liberty views are
+# written one corner a session from the routed database and its SPEF. The
+# tile's views read the lane's hand-off views, so that both levels' Liberty
+# agree.
+HANDOFF           = $(ROOT)/build/handoff
+HANDOFF_REVISIONS = base final
+HANDOFF_VIEW      = $(ORFS) WORK_HOME=$(HANDOFF)/work run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl
+MANIFEST          = $(PYTHON) flow/manifest.py
 
-.PHONY: handoff
+.PHONY: handoff handoff-revision
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sjt_lane $(HANDOFF)/sjt_tile
-	cp $(LANE_RESULTS)/base/6_final.gds $(HANDOFF)/sjt_lane/sjt_lane.gds
-	cp $(LANE_RESULTS)/base/6_final.v $(HANDOFF)/sjt_lane/sjt_lane.v
-	cp $(LANE_RESULTS)/base/6_final.spef $(HANDOFF)/sjt_lane/sjt_lane.spef
-	cp $(TILE_LANE_VIEWS)/base/sjt_lane.lef $(TILE_LANE_VIEWS)/base/sjt_lane_*.lib $(HANDOFF)/sjt_lane/
-	cp flow/sjt_lane/func.sdc flow/sjt_lane/shift.sdc $(HANDOFF)/sjt_lane/
-	cp $(TILE_FINAL_DB).gds $(HANDOFF)/sjt_tile/sjt_tile.gds
-	cp $(TILE_FINAL_DB).v $(HANDOFF)/sjt_tile/sjt_tile.v
-	cp $(TILE_FINAL_DB).spef $(HANDOFF)/sjt_tile/sjt_tile.spef
-	cp flow/sjt_tile/func.sdc flow/sjt_tile/func_mode.sdc flow/sjt_tile/shift.sdc $(HANDOFF)/sjt_tile/
+	for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) handoff-revision HANDOFF_REVISION=$$revision || exit 1; \
+	done
+
+HANDOFF_REVISION ?= base
+HANDOFF_CONFIG    = $(if $(filter final,$(HANDOFF_REVISION)),final.mk,config.mk)
+HANDOFF_LANE      = $(HANDOFF)/$(HANDOFF_REVISION)/sjt_lane
+HANDOFF_TILE      = $(HANDOFF)/$(HANDOFF_REVISION)/sjt_tile
+HANDOFF_LANE_DB   = $(LANE_RESULTS)/$(HANDOFF_REVISION)/6_final
+HANDOFF_TILE_DB   = $(TILE_RESULTS)/$(HANDOFF_REVISION)/6_final
+
+# The tile's ADDITIONAL_LIBS holds the lane's slow view, so its typical
+# corner names the lane's typical view itself
+HANDOFF_TILE_TYPICAL = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $$(SJT_LANE_VIEWS)/sjt_lane_typical.lib'
+
+handoff-revision:
+	mkdir -p $(HANDOFF_LANE) $(HANDOFF_TILE)
+
+	cp $(HANDOFF_LANE_DB).gds $(HANDOFF_LANE)/sjt_lane.gds
+	cp $(HANDOFF_LANE_DB).v $(HANDOFF_LANE)/sjt_lane.v
+	cp $(HANDOFF_LANE_DB).spef $(HANDOFF_LANE)/sjt_lane.spef
+	cp flow/sjt_lane/func.sdc $(HANDOFF_LANE)/sjt_lane_func.sdc
+	cp flow/sjt_lane/shift.sdc $(HANDOFF_LANE)/sjt_lane_shift.sdc
 	for corner in fast typical slow; do \
-	    $(HANDOFF_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/config.mk SJT_SIZES=$(SIZES) \
-	        SJT_TILE_SIZES=$(TILE_SIZES) SJT_LANE_VIEWS=$(TILE_LANE_VIEWS)/base \
-	        VIEW_NAME=sjt_tile VIEW_ODB=$(TILE_FINAL_DB).odb VIEW_SPEF=$(TILE_FINAL_DB).spef \
-	        VIEW_SDC=$(ROOT)/flow/sjt_tile/func.sdc VIEW_DIR=$(HANDOFF)/sjt_tile \
+	    $(HANDOFF_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/$(HANDOFF_CONFIG) SJT_SIZES=$(SIZES) \
+	        VIEW_NAME=sjt_lane VIEW_ODB=$(HANDOFF_LANE_DB).odb VIEW_SPEF=$(HANDOFF_LANE_DB).spef \
+	        VIEW_SDC=$(ROOT)/flow/sjt_lane/func.sdc VIEW_DIR=$(HANDOFF_LANE) \
 	        CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	ls -l $(HANDOFF)/sjt_lane $(HANDOFF)/sjt_tile
+	$(MANIFEST) $(HANDOFF_LANE) --level sjt_lane --revision $(HANDOFF_REVISION) --work $(LANE_WORK) \
+	    --from sjt_lane.gds=$(HANDOFF_LANE_DB).gds sjt_lane.v=$(HANDOFF_LANE_DB).v \
+	    sjt_lane.spef=$(HANDOFF_LANE_DB).spef sjt_lane.lef=$(HANDOFF_LANE_DB).odb \
+	    $(foreach corner,fast typical slow,sjt_lane_$(corner).lib=$(HANDOFF_LANE_DB).odb+$(HANDOFF_LANE_DB).spef) \
+	    sjt_lane_func.sdc=flow/sjt_lane/func.sdc sjt_lane_shift.sdc=flow/sjt_lane/shift.sdc \
+	    sjt_lane_views.sdc=flow/sjt_lane/func.sdc
+
+	cp $(HANDOFF_TILE_DB).gds $(HANDOFF_TILE)/sjt_tile.gds
+	cp $(HANDOFF_TILE_DB).v $(HANDOFF_TILE)/sjt_tile.v
+	cp $(HANDOFF_TILE_DB).spef $(HANDOFF_TILE)/sjt_tile.spef
+	cat flow/sjt_tile/func.sdc flow/sjt_tile/func_mode.sdc >$(HANDOFF_TILE)/sjt_tile_func.sdc
+	cp flow/sjt_tile/shift.sdc $(HANDOFF_TILE)/sjt_tile_shift.sdc
+	for corner in fast typical slow; do \
+	    $(HANDOFF_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/$(HANDOFF_CONFIG) SJT_SIZES=$(SIZES) \
+	        SJT_TILE_SIZES=$(TILE_SIZES) SJT_LANE_VIEWS=$(HANDOFF_LANE) $(HANDOFF_TILE_TYPICAL) \
+	        VIEW_NAME=sjt_tile VIEW_ODB=$(HANDOFF_TILE_DB).odb VIEW_SPEF=$(HANDOFF_TILE_DB).spef \
+	        VIEW_SDC=$(ROOT)/flow/sjt_tile/func.sdc VIEW_DIR=$(HANDOFF_TILE) \
+	        CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	$(MANIFEST) $(HANDOFF_TILE) --level sjt_tile --revision $(HANDOFF_REVISION) --work $(TILE_BUILD) \
+	    --from sjt_tile.gds=$(HANDOFF_TILE_DB).gds sjt_tile.v=$(HANDOFF_TILE_DB).v \
+	    sjt_tile.spef=$(HANDOFF_TILE_DB).spef sjt_tile.lef=$(HANDOFF_TILE_DB).odb \
+	    $(foreach corner,fast typical slow,sjt_tile_$(corner).lib=$(HANDOFF_TILE_DB).odb+$(HANDOFF_TILE_DB).spef) \
+	    sjt_tile_func.sdc=flow/sjt_tile/func.sdc+flow/sjt_tile/func_mode.sdc \
+	    sjt_tile_shift.sdc=flow/sjt_tile/shift.sdc sjt_tile_views.sdc=flow/sjt_tile/func.sdc
 
 # ===========================================================================
 # Protocol models, outside CI

@@ -30,6 +30,17 @@ odb   = "build/flow/lane/results/asap7/sjt_lane/final/6_final.odb"
 gds   = "build/flow/lane/results/asap7/sjt_lane/final/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+# The outline, pins and ports stay those of the base revision. Macro
+# locations are held by flow/def_compare.py (make def-compare), because
+# keep has no entry for macros alone.
+
+[frozen]
+start = "build/flow/lane/results/asap7/sjt_lane/base/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ---------------------------------------------------------------------------
 # Timing modes
 # ---------------------------------------------------------------------------
 

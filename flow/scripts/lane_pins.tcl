@@ -1,6 +1,22 @@
 # ---------------------------------------------------------------------------
 # lane_pins.tcl : every lane port on the spine-facing edge
 # ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Frozen pins
+# ===========================================================================
+# The final revision keeps the base revision's pins (flow/freeze_pins.py).
+# io_placement.tcl calls place_pins after this hook, which would count the
+# placed pins against free slots and fail, so it is replaced for the session.
+if {[info exists ::env(SJT_FROZEN_PINS)]} {
+    source $::env(SJT_FROZEN_PINS)
+    rename ::place_pins ::sjt_unused_place_pins
+    proc ::place_pins {args} {
+        utl::report "pins: placed from $::env(SJT_FROZEN_PINS), place_pins skipped"
+    }
+    return
+}
+
 set block [ord::get_db_block]
 lassign $::env(LANE_DIE_AREA) die_x0 die_y0 die_x1 die_y1
 

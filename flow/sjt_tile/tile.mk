@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
 # tile.mk : tile builds through ORFS, lanes as abstracts
 # ---------------------------------------------------------------------------
-# The lane's views come from its placed or routed database (with LANE_SPEF),
-# one corner a session. The typical view serves sign-off, which times every
-# corner. Targets are named tile-* so that they stay apart from the lane's.
+# The lane's views come from its placed or routed database (with LANE_SPEF,
+# or LANE_SPEF_FINAL for the final revision), one corner a session. The
+# typical view serves sign-off, which times every corner. Targets are named
+# tile-* so that they stay apart from the lane's.
 TILE_BUILD        ?= $(ROOT)/build/tile
 TILE_RESULTS       = $(TILE_BUILD)/results/asap7/sjt_tile
 TILE_REPORTS       = $(TILE_BUILD)/reports/asap7/sjt_tile
@@ -17,24 +18,25 @@ TILE_BASE  = $(ORFS) $(TILE_ARGS) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/config.mk 
              SJT_LANE_VIEWS=$(TILE_LANE_VIEWS)/base
 TILE_FINAL = $(ORFS) $(TILE_ARGS) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/final.mk \
              SJT_LANE_VIEWS=$(TILE_LANE_VIEWS)/final
-LANE_SPEF ?=
-LANE_VIEW  = $(ORFS) WORK_HOME=$(TILE_BUILD)/lane run RUN_SCRIPT=$(ROOT)/flow/sjt_tile/lane_views.tcl LANE_SPEF=$(LANE_SPEF) \
-             'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+LANE_SPEF       ?=
+LANE_SPEF_FINAL ?=
+LANE_VIEW        = $(ORFS) WORK_HOME=$(TILE_BUILD)/lane run RUN_SCRIPT=$(ROOT)/flow/sjt_tile/lane_views.tcl \
+                   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib: $(LANE_PLACED)
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF) \
 	    CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF) \
 	    CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/config.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF) \
 	    CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 
 $(TILE_LANE_VIEWS)/final/sjt_lane_slow.lib: $(LANE_PLACED_FINAL)
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF_FINAL) \
 	    CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF_FINAL) \
 	    CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< \
+	$(LANE_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk LANE_ODB=$< LANE_SPEF=$(LANE_SPEF_FINAL) \
 	    CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 
 .PHONY: tile-views tile-views-final tile-synth tile-synth-final
@@ -46,6 +48,7 @@ tile-synth: tile-views
 	$(TILE_BASE) synth
 
 tile-synth-final: tile-views-final
+	$(PYTHON) flow/stamp.py restore $(TILE_BUILD) sjt_tile final
 	$(TILE_FINAL) synth
 
 # The spine's utilization is checked against the base revision's netlist
@@ -90,6 +93,25 @@ tile-route: tile-cts
 tile-finish: tile-route
 	$(TILE_BASE) finish
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
+
+# ===========================================================================
+# Clock tree, routing and GDS of the final revision
+# ===========================================================================
+.PHONY: tile-place-final tile-cts-final tile-route-final tile-finish-final
+tile-place-final: tile-gp-final
+	$(TILE_FINAL) place
+
+tile-cts-final: tile-place-final
+	$(TILE_FINAL) cts
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
+
+tile-route-final: tile-cts-final
+	$(TILE_FINAL) route
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
+
+tile-finish-final: tile-route-final
+	$(TILE_FINAL) finish
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
 
 # Feed points of the bumps for sign-off's drop analysis, from the grid
 .PHONY: tile-bumps
