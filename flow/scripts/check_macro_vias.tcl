@@ -7,7 +7,8 @@
 # enclosure reaches that edge, a wire end beside it can stand 36 nm from it,
 # which the router's LEF rules allow and the deck's M4 spacing (40 nm) does
 # not. Every supply via box over a macro must therefore keep the keep-clear
-# distance from the hull of the macro's signal pins.
+# distance from the hull of the macro's signal pins. Vias without an M4
+# shape are left out.
 #
 # sjt_check_macro_vias returns the number of vias inside a keep-clear band
 # and reports each; sjt_require_macro_vias makes that an error.
@@ -61,6 +62,11 @@ proc sjt_check_macro_vias {masters keep_um} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4" && [[$via getTopLayer] getName] ne "M4"} continue
                 incr vias
                 foreach band $bands {
                     lassign $band name bx0 by0 bx1 by1
@@ -75,9 +81,9 @@ proc sjt_check_macro_vias {masters keep_um} {
         }
     }
     if {$vias == 0} {
-        utl::error FLW 944 "the supply nets hold no vias to check"
+        utl::error FLW 944 "the supply nets hold no M4 vias to check"
     }
-    utl::report [format "macro vias: %d supply vias, %d macros, %d within %.2f um of signal pins" \
+    utl::report [format "macro vias: %d supply vias with M4, %d macros, %d within %.2f um of signal pins" \
         $vias $macros $inside $keep_um]
     return $inside
 }
