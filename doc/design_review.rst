@@ -12,7 +12,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 and DR-20 were found at the tile's sign-off and changed the SRAM grids and the top grid.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -134,3 +134,15 @@ The Status column says whether that test or run has been carried out, and where 
      - A lane input must not change until 5% of the period (45 ps) after the lanes' mean register arrival. The lane's constraints and sign-off port budget carry it, and the top meets it with its launch register's clock-to-output, its wire and hold padding (specification, Section 8).
      - Lane sign-off hold in both modes, and the top's hold against the lane's Liberty view.
      - fixed in the constraints; lane hold passes in run lane_signoff_2 (+5.0 ps, func, SS); at the top, no hold path into a lane misses in run tile_signoff_2 (lane views of the routed lane), and none is among the 20 worst hold paths of flat timing
+   * - DR-19
+     - The plan joins each bank SRAM's M4 supply bars to the lane's M6 straps. Where a strap lies over a bar, pdngen lays a via array along the bar's whole length, from 48 nm inside the pin edge. The SRAMs' abstracts carry no layout, so the via's M4 enclosure is the only M4 drawn there, and a signal wire ending at a neighbouring pin stood 36 nm from it against the deck's 40 nm (M4.S.2, two places a lane, in the tile's GDS of run tile_signoff_2).
+     - medium
+     - Each SRAM macro grid has M5 straps of its own, the first 1.5 um inside the macro, and joins the bars only at them. No supply via with an M4 shape lies within 1 um of an SRAM's signal pins, at every bank and run buffer of both revisions and at the tile's window SRAMs.
+     - ``check_grid.tcl`` after the grid of every build (fails on run lane_route_6's layout with 40 vias within 0.5 um); lane rebuild run lane_route_7 and its sign-off; the tile's DRC on the rebuilt lanes.
+     - fixed in the lane's grid; the check passes on run lane_route_7's grid
+   * - DR-20
+     - The plan's top grid (M8 and M9 1.6 um at 21.6 um, one strap of a rail under each 16 um bump) drops 3.49% on VDD and 3.42% on VSS at the lanes (run tile_signoff_3) against the top's 2.5%. About 15 mV of the 24.4 mV lies between the bumps and M7, on the thin M8 and M9 mesh (0.4 ohm a square).
+     - high
+     - M8 and M9 straps of 2.0 um, the deck's widest, at 8.64 um, a fifth of the 43.2 um bump pitch, so that each pad covers two straps of its rail and feeds both (specification, Section 10).
+     - Sign-off's drop check on the routed tile of run tile_route_4 with the grid rebuilt (run tile_ir_1: 1.40% VDD, 1.67% VSS), then on the next tile build.
+     - fixed in the grid; measured on a regridded copy, the next tile build to confirm

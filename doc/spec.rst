@@ -242,10 +242,58 @@ Flops and clock buffers are LVT, and clock wires above the cells use M5 and up.
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``sjt_clock_gate``, with their test enable on ``scan_en``.
 Each lane has 8 scan chains and the top 6, and no chain mixes ``clk`` and ``hclk``.
 
-The lanes' grid uses M1 and M2 rails with M5 and M6 straps. The top adds M7, M8 and M9, fed at bump positions on M9.
-The static IR-drop limit of 3% per rail is shared as 0.5% inside the lane and 2.5% from the bumps to the lane pins, because the two levels' drops add.
-Each bump feeds the grid at several points along the straps under its pad.
 SLVT cells are at most 28% of the cells at each level.
+
+The lanes' grid uses M1 and M2 rails with M5 and M6 straps and brings each supply out on 25 M6 straps.
+The top repeats the rails and the M5 and M6 straps in the spine and adds M7, M8 and M9, fed at bumps on M9.
+The static IR-drop limit of 3% per rail is shared as 0.5% inside the lane and 2.5% from the bumps to the lane pins, because the two levels' drops add.
+The top's grid is sized for 2.0%, which leaves margin for routing and for the final revision's added logic.
+The following table gives the top's straps.
+
+=====  ====================  ================================================================
+Layer  Straps                Derivation
+=====  ====================  ================================================================
+M1/M2  0.018 um rails        cell rows of the spine
+M5     0.12 um at 5.4 um     spine, and 2.7 um over each window SRAM from 1.5 um off its pins
+M6     0.288 um at 5.4 um    spine
+M7     0.544 um at 10.8 um   widest M7 strap, a tenth of the layer that the spine's signals share
+M8     2.0 um at 8.64 um     widest strap of the deck, power only
+M9     2.0 um at 8.64 um     as M8, five strap pitches to the bump pitch, supply pins
+=====  ====================  ================================================================
+
+M7 crosses every lane, so each lane and rail joins the top through 325 V6 arrays of 28 cuts, one at each crossing of an M7 strap with an M6 supply strap.
+M7 to M8 and M8 to M9 are joined at every crossing, by 182 and 306 cuts.
+Each rail has a square array of 16 um pads at a 43.2 um pitch, and the VSS array is offset from the VDD array by half a pitch in both directions.
+Each pad stands midway between two M9 straps of its own rail and feeds both at five points 4 um apart, which gives 56 VDD and 42 VSS pads.
+``flow/sjt_tile/bumps.tcl`` takes these points from the grid and writes them into the sign-off configurations.
+The M9 offset puts a gap between two straps over the window SRAMs' pin edge, so no supply via of the top stands within 1 um of their signal pins.
+
+The following table gives the static drop at each rail's worst node.
+
+=================================  =============  =============  ==============
+Item                               VDD            VSS            Run
+=================================  =============  =============  ==============
+lane, own grid                     0.37%          0.38%          lane_signoff_2
+top, M8 and M9 1.6 um at 21.6 um   3.49%          3.42%          tile_signoff_3
+top, grid of the table above       1.40%          1.67%          tile_ir_1
+top, worst lane node               1.35%          1.65%          tile_ir_1
+=================================  =============  =============  ==============
+
+Sign-off draws each lane's whole current (61 mA) at a single node tied to the middle of each of its 25 M6 supply straps, so that current reaches the V6 arrays along 1.5 to 3.0 um of 0.288 um strap.
+The following table splits the drop at the worst lane node of each rail along that path, weighting each V6 array by its current in the maps (VDD / VSS).
+
+============================================  ==================  ==================
+Part                                          tile_signoff_3      tile_ir_1
+============================================  ==================  ==================
+bumps to M7, through M9, M8 and their vias    15.3 / 13.8 mV      3.9 / 3.4 mV
+M7 to the V6 arrays                           2.8 / 2.7 mV        0.8 / 0.7 mV
+V6 and the M6 strap to the lane's node        6.4 / 7.5 mV        4.8 / 7.4 mV
+total                                         24.4 / 24.0 mV      9.4 / 11.5 mV
+============================================  ==================  ==================
+
+The last part belongs to the model, because in the lane the current rises from cells spread under all 325 arrays of each rail.
+Added to the lane's own drop, a lane's cells see at most 2.03% (VSS) against the 3% per rail.
+The top's worst node is now a clock buffer (``clkbuf_2_3__f_clk_top``) at the end of a cell rail beside the odd window SRAM, 4.6 um past the rail's last via to M5, where the spine's straps stop at the SRAM's 2 um halo.
 
 11. Revisions
 =============
@@ -288,3 +336,105 @@ Level         Die (um)             Core (um)            Note
 
 The lane's banks stand at (37.422, 89.760) MY, (84.510, 89.760) R0, (37.422, 1.128) R180 and (84.510, 1.128) MX, and its run buffers at (1.080, 68.448) and (1.080, 30.816), both MY.
 The lanes stand at (0, 0) R0, (0, 144.816) MX, (194.832, 0) MY and (194.832, 144.816) R180 in the tile, with a 56.160 um spine and 11.976 um channels.
+
+14. Size
+========
+
+The requirements estimate a lane at about 27,000 cells and the top at about 13,000 cells of its own, so about 121,000 cells are placed in the tile.
+Synthesis gives 61% more for the base lane and 172% more for the top, and the routed tile places 216,318 cells.
+The counts below are standard cells. The SRAM macros (six in a lane, two at the top) are left out.
+
+14.1 Lane
+---------
+
+The lane is synthesized on its own as a hardened partition.
+The following table gives its cells by unit, for the base revision (run lane_route_6, which a later synthesis of the same RTL repeats cell for cell) and the final revision (run lane_gp_6), with the flops of the final revision.
+
+=========================  ======  ======  ======  ==================================================================
+Unit                       Base    Final   Flops   Cause of the excess
+=========================  ======  ======  ======  ==================================================================
+merge tree (11 nodes)      14,192  14,192  1,430   record width: every node holds two 64-bit records, selects one of
+                                                   two 64-bit inputs into each and compares 32-bit keys (1,287 cells)
+run heads (12 runs)        8,023   7,987   2,411   three 64-bit entries per run (DR-1) with their refill selects
+                                                   (617 cells a run)
+run buffer control         1,848   1,848   189     write and read pointers and slot counts of 12 runs
+lane input                 384     384     173     port registers
+lane output                141     141     67      port registers
+segment table              12,794  12,725  2,048   link table and bucket state in flops (128 links, 64 buckets),
+                                                   read for two records a cycle through 64-way selects
+partition input FIFO       1,939   1,939   1,069   depth: eight beats of two records (131 bits each)
+flush engine               1,403   1,403   257     a 128-bit beat register and the chain walk
+segment free list          1,155   1,155   151     find-first over 128 segments
+bank arbiter               667     671     1       four banks, two writes and a flush read each cycle
+hash (two keys)            82      82      0
+join filter                0       2,039   269     256 filter bits, two bit writes and two bit reads a cycle
+partition pipeline         788     796     315     stage registers of two records
+lane top                   13      13      1
+**total**                  43,429  45,375  8,381
+estimate                   27,000  27,000
+=========================  ======  ======  ======  ==================================================================
+
+The flops (8,110 in the base revision, 8,381 in the final) are near the plan's 7,900, and the excess lies in the logic around them.
+Synthesis leaves 4,573 buffers in the base lane, 3,501 of them on the fanout of the merge nodes' selects and the segment table's lookups.
+The filter adds 1,946 cells (4.5%) against the requirements' estimate of about 8%.
+
+``LANE_WAYS`` is 12, the low end of the range of 12 to 20 that the requirements accept, and the end nearest the estimate.
+Each further way adds a run head and a merge node, about 1,900 cells, so a 16-way lane would be about 51,000 cells (run lane_gp_1 counted 51,046 for the final revision).
+
+14.2 Top
+--------
+
+The top is synthesized with the lanes as black boxes.
+The following table gives its own cells by unit, for the base revision (run tile_route_4) and the final revision (run tile_synth_final_1, synthesis only).
+
+=========================  ======  ======  ======  ==================================================================
+Unit                       Base    Final   Flops   Cause of the excess
+=========================  ======  ======  ======  ==================================================================
+ingress router             10,204  10,204  3,108   FIFO depth: 32 records of 66 bits cover the credit round trip at
+                                                   two records a cycle, and every beat is registered twice
+final merge                8,337   8,337   2,932   buffering: a six-entry skid FIFO per lane (DR-1) that holds merge
+                                                   records and partition beats (6,100 cells), and three nodes
+merge join                 7,674   7,674   2,681   FIFO depth: two input FIFOs of 16 records (5,984 cells)
+credit manager             3,553   3,553   563     freed and pending counts of 50 streams
+egress                     2,819   2,819   541     credit and skip counters, the arbiter and the 128-bit beat register
+register file              2,048   1,987   362     AHB-Lite slave and the crossing registers of the handshake
+counters                   689     689     115     three 32-bit saturating counters
+reset and top              28      28      5
+**total**                  35,352  35,291  10,307
+estimate                   13,000  13,000
+=========================  ======  ======  ======  ==================================================================
+
+The final revision adds nothing at the top, because the drop counter and the ``flt_drop`` ports are present in both revisions.
+Its register file differs only in one constant bit of ``ID``, which synthesis maps 61 cells smaller.
+
+14.3 Placed cells
+-----------------
+
+Placement, the clock tree and hold repair add buffers to the synthesized cells.
+The following table gives the placed cells of the routed base revision, from the lane of run lane_route_6 and the top of run tile_route_4. The final revision has no routed database yet.
+
+=================================  ======  ======  =========
+Cells                              Lane    Top     Tile
+=================================  ======  ======  =========
+logic                              26,251  17,918  122,922
+flops                              8,106   10,306  42,730
+clock gates                        70      201     481
+ties                               142     65      633
+synthesis inverters and buffers    4,388   3,560   21,112
+buffers of placement and repair    2,511   2,957   13,001
+port buffers                       384     437     1,973
+hold buffers                       798     795     3,987
+clock tree buffers                 943     2,029   5,801
+clock tree dummy loads             689     922     3,678
+**placed cells**                   44,282  39,190  216,318
+estimate                           27,000  13,000  121,000
+tap cells                          3,105   3,596   16,016
+filler and decap cells             56,653  56,280  282,892
+=================================  ======  ======  =========
+
+The tile column counts four lanes and the top.
+Buffers added after synthesis make 28,440 of the tile's placed cells (13%).
+Without them the tile would place 187,878 cells, still 55% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
+
+The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,400 at the top, and about 216,000 placed in the tile.
+Nothing was added to reach a size or left out to stay under one.

@@ -23,9 +23,14 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 \
     -extend_to_boundary
-add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 \
+# M8 and M9 take the deck's widest strap (2 um) at five to the 43.2 um bump
+# pitch, so the rails alternate every 4.32 um and each pad covers two
+# straps of its own rail. The M9 offset centers the gap between two straps
+# on the window SRAMs' pin edge (x 158.38), so that no V8 via lands within
+# 1 um of their signal pins.
+add_pdn_stripe -grid tile -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 4.0 \
     -extend_to_boundary
-add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 \
+add_pdn_stripe -grid tile -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 5.034 \
     -extend_to_boundary
 
 add_pdn_connect -grid tile -layers {M1 M2}
@@ -48,7 +53,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ===========================================================================
 # Window SRAMs
 # ===========================================================================
-# Their M4 supply bars run east and west under the M5 straps
+# As in the lane's banks, the M4 supply bars are joined only at M5 straps
+# of the windows' own, the first 1.5 um from the pin edge, so that no
+# supply via stands within 1 um of a signal pin (check_grid.tcl)
 define_pdn_grid -name windows -macro -cells fakeram_256x64 -voltage_domains CORE \
     -halo {2 2 2 2}
+add_pdn_stripe -grid windows -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid windows -layers {M4 M5}
+add_pdn_connect -grid windows -layers {M5 M6}
