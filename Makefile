@@ -168,9 +168,17 @@ ci-function:
 	-$(STEP) xcheck_tile $(PYTHON) flow/xcheck.py tile --revision base
 
 ci-flow:
-	-$(STEP) lane_gp $(MAKE) gp-lane
+	-$(STEP) lane_gp $(MAKE) -j2 gp-lane
+	-$(MAKE) -k -j2 ci-lane-early ci-tile
+
+# Both lanes' syntheses run side by side, then the lane's early run beside
+# the tile's synthesis on the placed lane's views
+.PHONY: ci-lane-early ci-tile
+ci-lane-early:
 	-$(STEP) lane_early signoff run signoff/sjt_lane.toml --early $(LANE_RESULTS)/base/3_3_place_gp.odb \
 	    --out build/ci/early_lane
+
+ci-tile:
 	-$(STEP) tile_synth $(MAKE) tile-synth LANE_PLACED=$(LANE_RESULTS)/base/3_3_place_gp.odb
 	-$(STEP) tile_early signoff run signoff/sjt_tile.toml --early $(TILE_RESULTS)/base/1_2_yosys.v \
 	    --out build/ci/early_tile

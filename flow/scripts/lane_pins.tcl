@@ -5,9 +5,11 @@
 # ===========================================================================
 # Frozen pins
 # ===========================================================================
-# The final revision keeps the base revision's pins (flow/freeze_pins.py).
-# io_placement.tcl calls place_pins after this hook, which would count the
-# placed pins against free slots and fail, so it is replaced for the session.
+# Both revisions place their pins from the committed list that
+# flow/freeze_pins.py wrote from a base build, so the revisions' pins are
+# identical. The rules below made that list. io_placement.tcl calls
+# place_pins after this hook, which would count the placed pins against free
+# slots and fail, so it is replaced for the session.
 if {[info exists ::env(SJT_FROZEN_PINS)]} {
     source $::env(SJT_FROZEN_PINS)
     rename ::place_pins ::sjt_unused_place_pins

@@ -77,6 +77,9 @@ export MAX_ROUTING_LAYER   = M6
 # ===========================================================================
 export PLACE_DENSITY                 = 0.60
 export PRE_IO_PLACEMENT_TCL          = $(SJT_FLOW)/scripts/lane_pins.tcl
+# Both revisions place their pins from one committed list, written from the
+# base revision's pin placement (make freeze-pins)
+export SJT_FROZEN_PINS               = $(SJT_ROOT)/flow/sjt_lane/frozen_pins.tcl
 export PLACE_PINS_ARGS               = -min_distance 0.192
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SJT_FLOW)/scripts/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(SJT_FLOW)/scripts/port_registers.tcl

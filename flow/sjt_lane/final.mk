@@ -8,7 +8,4 @@ endif
 export FLOW_VARIANT    = final
 export VERILOG_DEFINES = -DSJT_JOIN_FILTER
 
-# Pins stand where the base revision placed them
-export SJT_FROZEN_PINS = $(SJT_ROOT)/flow/sjt_lane/frozen_pins.tcl
-
 include $(SJT_ROOT)/flow/sjt_lane/config.mk

@@ -93,9 +93,18 @@ export MAX_ROUTING_LAYER   = M7
 # ===========================================================================
 # The target follows the spine's own utilization, a fifth of the way to full
 export PLACE_DENSITY_LB_ADDON        = 0.20
+# Four fifths of the first routing pass's 19,502 violations in run
+# tile_route_4 were M2 and M3 end-of-line, recheck and short markers
+# between the pins of abutting cells in the full spine. A site of padding
+# each side keeps neighbours' pin access apart.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(SJT_TILE)/tile_pins.tcl
+# Both revisions place their pins from one committed list, written from the
+# base revision's pin placement (make freeze-pins)
+export SJT_FROZEN_PINS               = $(SJT_ROOT)/flow/sjt_tile/frozen_pins.tcl
 export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SJT_TILE)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(SJT_FLOW)/scripts/report_placed.tcl
@@ -125,6 +134,9 @@ export SKIP_REPORT_METRICS    = 1
 # parasitics, and the final report reads one SPEF per corner. wire_rc.tcl
 # gives M8 and M9 their resistance for the final drop analysis.
 export PRE_GLOBAL_ROUTE_TCL  = $(SJT_TILE)/tile_layers.tcl
+# The router's markers are kept after every pass, to read where the first
+# passes leave them
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export PRE_FILLCELL_TCL      = $(SJT_FLOW)/scripts/eco.tcl
 
 # Repair at global route spent 40 minutes on 5,000 hold endpoints of scan
