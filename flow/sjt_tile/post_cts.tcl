@@ -178,7 +178,10 @@ utl::info FLW 1113 [format "lane registers at %.1f ps, top register nets at %.1f
 # ===========================================================================
 # Delay buffers between the split and the top tap bring the latest net of
 # top registers to the lanes' mean register arrival. The first buffer's
-# effect sets the count, and single buffers finish the match.
+# effect sets the count, and single buffers finish the match. Its delay is
+# also the step used in the tree, because it drives a clock buffer as the
+# tree's delay buffers do; later ones drive each other and run some 20%
+# faster, which over-delayed the tree's nets by up to 35 ps.
 set ::sjt_delay_cell BUFx2_ASAP7_75t_L
 set ::sjt_delays 0
 set tap [$block findInst $::sjt_top_tap]
@@ -199,9 +202,12 @@ while {$target - $latest > $step / 2.0 && $chain < 40} {
     set before $latest
     set means [sjt_net_means $top_root]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set step [expr {($latest - $before) / $batch}]
-    if {$step <= 0.0} {
+    set added [expr {($latest - $before) / $batch}]
+    if {$added <= 0.0} {
         utl::error FLW 1114 "a delay buffer did not delay the top tap"
+    }
+    if {$step == 0.0} {
+        set step $added
     }
 }
 utl::info FLW 1115 [format "%d delay buffers at the tap, latest top register net at %.1f ps" \
@@ -321,12 +327,14 @@ report_clock_latency -scenes slow >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 # Repair
 # ===========================================================================
 # Repair would swap clock buffers to SLVT, which moves the balance and
-# breaks the plan's LVT tree, so every buffer and clock gate on both
-# clocks is held
+# breaks the plan's LVT tree, so every buffer on both clocks is held. The
+# clock gates stay free, because repair buffers an enable ahead of a gate's
+# clones and stops at a held load pin (RSZ-3006). The dont-use list already
+# keeps them from being resized.
 foreach port {clk hclk} {
     foreach entry [sjt_tree_nets [[$block findBTerm $port] getNet] 1] {
         set driver [sjt_driver [lindex $entry 0]]
-        if {$driver ne ""} {
+        if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]]} {
             $driver setDoNotTouch 1
         }
     }
@@ -339,10 +347,26 @@ foreach port {clk hclk} {
 # that repair spends nothing on the 1.1 GHz paths into every scan enable;
 # hold is repaired with it free, shift paths included
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup at the clock gates' enables is repaired with margin, because run
+# tile_route_4 lost 40 ps on them between global route and extraction. The
+# gates' own setup times (43 to 57 ps) are raised by half for repair, which
+# leaves the registers behind them as they are, and set back after it.
+# A quarter more left 6 ps after legalisation.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [sta::find_instance [$inst getName]]
+    }
+}
+set_timing_derate -cell_check -late 1.5 $gates
+
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
+source $::env(SJT_ROOT)/flow/sjt_tile/hold_margin.tcl
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
     utl::warn FLW 961 "hold repair stopped: $message"
 }
+set_timing_derate -cell_check -late 1.0 $gates
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_cts.tcl : tile clock trunk, lane branches and tap nets
+# pre_cts.tcl : clock gates, tile trunk, lane branches and tap nets
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,6 +24,131 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 1100 "[llength $::sjt_macro_clock_pins] SRAM clock pins taken off the root"
+
+# ===========================================================================
+# Clock gates
+# ===========================================================================
+# A gate that drives its own subtree sits that subtree's delay ahead of the
+# registers that launch its enable, and the enable path loses it. Each gate
+# on clk therefore drives its registers directly from beside them: its
+# registers are split into groups small enough for one strong gate within
+# the clock slew limit, and each group gets a clone of the gate at its
+# centre. The delay that brings the registers to the lanes' arrival then
+# sits above the gate, where post_cts.tcl puts it.
+#
+# A gate's clones share one branch buffer. Scan chains hop between their
+# groups, and clones on separate branches of the tree would share no clock
+# path below the trunk, which more than doubled the hold buffers.
+set gate_cell     ICGx5_ASAP7_75t_L
+set gate_branch   BUFx12f_ASAP7_75t_L
+set gate_loads    12
+set gate_span_um  48.0
+
+# Groups of at most limit pins, by cuts across the longer side of the pins'
+# box. Groups stay near equal in size, so that the clones' own delays match
+# and post_cts.tcl adds no delay between them; only a group wider than span
+# um of half-perimeter is halved again.
+proc sjt_gate_groups {points limit span} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $points]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    if {$parts < 2 && $width + $height > $span && $count > 1} {
+        set parts 2
+    }
+    if {$parts < 2} {
+        return [list $points]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set first [expr {round($count * ($parts / 2) / double($parts))}]
+    return [concat \
+        [sjt_gate_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+        [sjt_gate_groups [lrange $sorted $first end] $limit $span]]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set branch_master [[ord::get_db] findMaster $gate_branch]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    }
+}
+
+set ::sjt_gated_nets {}
+set clones 0
+set branches 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set points {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {![llength $points]} continue
+
+    $gate swapMaster $gate_master
+    set groups [sjt_gate_groups $points $gate_loads $gate_span_um]
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set driver $gate
+            set net $gated
+        } else {
+            set driver [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+            set net [odb::dbNet_create $block "[$gated getName]_$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                set input [[$gate findITerm $pin] getNet]
+                if {$input ne "NULL"} {
+                    [$driver findITerm $pin] connect $input
+                }
+            }
+            [$driver findITerm GCLK] connect $net
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        set xs [lmap point $group {lindex $point 1}]
+        set ys [lmap point $group {lindex $point 2}]
+        set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $driver setPlacementStatus PLACED
+        lappend drivers [list $driver $x $y]
+        lappend ::sjt_gated_nets [$net getName]
+        incr index
+    }
+    if {[llength $drivers] < 2} continue
+
+    # Branch buffer at the centre of the gates
+    set branch [odb::dbInst_create $block $branch_master "[$gate getName]_branch"]
+    set branch_net [odb::dbNet_create $block "[$gate getName]_branch"]
+    $branch_net setSigType CLOCK
+    foreach entry $drivers {
+        set iterm [[lindex $entry 0] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    [$branch findITerm A] connect $clock_net
+    [$branch findITerm Y] connect $branch_net
+    set x [expr {[::tcl::mathop::+ {*}[lmap entry $drivers {lindex $entry 1}]] / [llength $drivers]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap entry $drivers {lindex $entry 2}]] / [llength $drivers]}]
+    $branch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $branch setPlacementStatus PLACED
+    lappend ::sjt_gated_nets [$branch_net getName]
+    incr branches
+}
+utl::info FLW 1104 "[llength $gates] clock gates on clk, $clones clones on $branches branch buffers"
 
 # ===========================================================================
 # Trunk buffers
@@ -155,14 +280,14 @@ set ::sjt_top_tap clk_top
 # ===========================================================================
 # Tree builder arguments
 # ===========================================================================
-# Only the tap, the gated nets below it and hclk get trees, so the trunk
-# and branches are kept as placed. Net names go as one string, because
-# escaped names would be braced in a Tcl list.
+# Only the tap, hclk and any gated net not split above get trees, so the
+# trunk, the branches and the gates' own nets are kept as placed. Net names
+# go as one string, because escaped names would be braced in a Tcl list.
 set tree_nets [list [$top_tap getName] [[[$block findBTerm hclk] getNet] getName]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated ne "NULL" && [$gated getName] ni $::sjt_gated_nets} {
         lappend tree_nets [$gated getName]
     }
 }
