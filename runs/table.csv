@@ -43,3 +43,8 @@ tile_signoff_1,sjt_tile,base,full sign-off (SIGNOFF FAIL: 21 passed; scan_en tim
 tile_signoff_2,sjt_tile,base,full sign-off (SIGNOFF OPEN: 23 passed; misses in signoff/pending),39276,-78.7,-306.6,-11.7,0,4,6907,tile_route_3.rst
 tile_route_4,sjt_tile,base,GDS (router 0 violations after 19 iterations; ECO by threshold voltage),39190,-19.2,,-16.9,0,0,6899,tile_route_4.rst
 tile_signoff_3,sjt_tile,base,full sign-off (SIGNOFF FAIL: 21 passed; slew after the ECO; misses in signoff/pending),39190,-16.6,-22.7,-21.9,0,4,6899,tile_route_4.rst
+lane_route_7,sjt_lane,base,GDS (SRAM grids clear of signal pins; ECO by threshold voltage),44262,13.6,0,2.9,0,0,,lane_route_7.rst
+lane_signoff_3,sjt_lane,base,sign-off stopped after clocks failed (port skew 45.49 ps on one register via scan_en in func),44262,,,,0,,,lane_route_7.rst
+tile_ir_1,sjt_tile,base,sign-off drop check on tile_route_4 with the grid rebuilt (1.40% VDD; 1.67% VSS),,,,,,,,tile_route_5.rst
+tile_synth_final_1,sjt_tile,final,synthesis only (35291 cells),35291,,,,,,,tile_route_5.rst
+tile_route_5,sjt_tile,base,global route (cloned gates; new grid; padded cells; detailed route not finished),,-4.9,-15.2,6.2,0,,,tile_route_5.rst

@@ -35,7 +35,7 @@ gds   = "build/flow/lane/results/asap7/sjt_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/sjt_lane/func.sdc"]
+sdc  = ["flow/sjt_lane/func.sdc", "flow/sjt_lane/func_mode.sdc"]
 
 [[mode]]
 name = "shift"

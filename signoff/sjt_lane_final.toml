@@ -46,7 +46,7 @@ keep  = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc  = ["flow/sjt_lane/func.sdc"]
+sdc  = ["flow/sjt_lane/func.sdc", "flow/sjt_lane/func_mode.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,104 @@
+=================================================================
+Tile route run 5: cloned clock gates, new top grid, padded cells
+=================================================================
+
+The base revision of ``sjt_tile`` was built again from the netlist of run
+tile_route_4 (the same RTL and synthesis), seven threads, in a build
+folder of its own, on the scripts of commit 5810122, with the routed lane
+views of run lane_route_6. It carries the fixes of the closure classes
+that need a new layout, judged at global route:
+
+==============================  ==============================================
+Change                          Cause (run)
+==============================  ==============================================
+M8 and M9 2 um at 8.64 um,      3.49% and 3.42% static drop, about 15 mV of it
+bumps on two straps each        between bumps and M7 (tile_signoff_3)
+window SRAMs' own M5 straps     the lane banks' fix (DR-19), for the windows
+clock gates cloned beside       a gate's clock pin led its launching register
+their registers                 by 125 ps at u_second (tile_signoff_3)
+hold margin at the inputs       -21.9 ps at direct input registers after a
+                                10 ps margin at the tree (tile_signoff_3)
+pins from the frozen list       both revisions' pins from one list
+a site of padding each side     four fifths of the first routing pass's
+                                19,502 violations on M2 and M3 between
+                                abutting cells' pins (tile_route_4)
+==============================  ==============================================
+
+1. Floorplan and placement
+==========================
+
+The grid check passes with the window SRAMs' supply vias clear of their
+pins::
+
+    macro vias: 22168 supply vias with M4, 2 macros, 0 within 1.00 um of signal pins
+
+All 507 pins were placed from ``flow/sjt_tile/frozen_pins.tcl``, which holds
+run tile_route_4's placement. A first placement of this run with the pin
+placer had moved 441 of them, since the padding changes the placement the
+pin placer follows. Global placement with the padding ran at a target
+density of 0.698 (0.626 in run tile_route_4).
+
+2. Clock tree
+=============
+
+Of the 201 gates on ``clk``, 624 clones on 103 branch buffers now drive
+their registers directly. A first tree with the hold margin as a larger
+uncertainty at every port- and lane-facing register's clock pin reached
+their scan inputs too: its hold repair had placed about 2,000 buffers and
+was still at -23.4 ps on a skid register's scan input when it was stopped.
+The margin now moves the inputs' minimum delay instead. From
+``4_cts_clock.txt``, slow corner, placement parasitics:
+
+==============================  ==================  ==================
+Figure                          tile_route_4        tile_route_5
+==============================  ==================  ==================
+lanes' registers                470.7 to 473.7 ps   472.7 to 475.9 ps
+top registers                   445.5 to 488.0 ps   442.2 to 487.0 ps
+top registers, mean             469.7 ps            466.5 ps
+delay buffers                   424                 317
+flat skew                       42.5 ps             44.8 ps
+setup after repair              met                 +1.1 ps
+hold buffers, last pass         309                 1,153
+==============================  ==================  ==================
+
+3. Global route
+===============
+
+No overflow; the padded placement asks more of M2 and M3::
+
+    M2              325688        138536           42.54%             0 /  0 /  0
+    M3              533560        225294           42.22%             0 /  0 /  0
+    Total          2684472        813588           30.31%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 557004 um
+
+against 41.14%, 39.86%, 29.37% and 534,281 um in run tile_route_4. Timed on
+the global-route database, slow corner, ``scan_en`` low for setup:
+
+==================================  ==============  ==============
+Figure                              placement       global route
+                                    parasitics      parasitics
+==================================  ==============  ==============
+worst clock-gate enable             +14.2 ps        +4.4 ps
+u_router/u_second gate enable       +15.2 ps        +6.6 ps
+worst setup                         -4.9 ps         -26.3 ps
+setup TNS                           -15.2 ps        -870 ps
+worst hold (margin included)        +6.2 ps         -20.5 ps
+==================================  ==============  ==============
+
+In run tile_route_4 the same gate enable stood at -5.75 ps and -38.7 ps.
+The gate enables now meet the +10 ps aim on placement parasitics but not
+on the global route's. The worst setup paths are now the merge's output
+node and skid counters (``u_merge/u_node_low/out_data[35]``,
+``u_merge/g_skid[2].u_skid/count[3]``). The hold figure includes the 15 ps
+input margin, so sign-off's constraints would read about -5.5 ps at
+``u_router/beat_data[42]``.
+
+4. Not run
+==========
+
+Detailed routing was started with the router's markers kept after every
+pass, to read where the first passes leave them; it cannot finish inside
+this working session, and the finish stage and sign-off of this run are
+still to come. The drop figure of the new grid was measured by sign-off
+on run tile_route_4's routed database with the grid rebuilt (run
+tile_ir_1: 1.40% on VDD, 1.67% on VSS), not yet on this build.
