@@ -104,3 +104,40 @@ detailed route              2 h 49 min 9 s
 ECO round and fill          4 min 47 s
 final report and GDS        6 min 53 s
 ==========================  ===========
+
+5. Sign-off
+===========
+
+Run lane_signoff_3 was stopped after its clocks check failed::
+
+    fail port_skew/func/SS/clk: 0.045492 ns (at most 0.04545), u_run_heads/g_head[8].u_head/head_data[37]$_DFF_P_/CLK at 0.2674, mean 0.3129; 1 of 8106 port registers over
+
+In the functional mode ``scan_en`` was free, so every flop counted as a
+port register, and one gated register's early clock missed by 0.04 ps.
+``scan_en`` is low throughout functional operation and its paths are now
+timed in shift at both levels, so the lane's functional mode holds it low
+(``flow/sjt_lane/func_mode.sdc``), as the tile's does. Run lane_signoff_4
+(``signoff run signoff/sjt_lane.toml -j 7 --record``, 28 minutes)::
+
+    SIGNOFF PASS sjt_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table compares it with the previous layout's sign-off.
+
+==============================  ==================  ==================
+Figure                          lane_signoff_2      lane_signoff_4
+==============================  ==================  ==================
+layout                          lane_route_6        lane_route_7
+setup, worst                    +3.1 ps             +7.4 ps
+hold, worst                     +4.5 ps             +3.2 ps
+port skew, func, SS             40.0 ps (383)       18.1 ps (383)
+port skew, shift, SS            not timed           45.5 ps (8,106)
+static drop VDD / VSS           0.37% / 0.38%       0.35% / 0.38%
+power                           42.7 mW             42.7 mW
+DRC windows drawn               40 of 196           40 of 196
+==============================  ==================  ==================
+
+The DRC deck drew 40 of the lane's 196 windows and judged no marker; the
+macro via check above is what holds every bank's pin edge. The four-state
+check (814 cycles, 0 unknown) and the scan shift through all 8 chains
+(0 of 48 bits wrong) pass on this run's routed netlist.
+

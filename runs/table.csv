@@ -48,3 +48,4 @@ lane_signoff_3,sjt_lane,base,sign-off stopped after clocks failed (port skew 45.
 tile_ir_1,sjt_tile,base,sign-off drop check on tile_route_4 with the grid rebuilt (1.40% VDD; 1.67% VSS),,,,,,,,tile_route_5.rst
 tile_synth_final_1,sjt_tile,final,synthesis only (35291 cells),35291,,,,,,,tile_route_5.rst
 tile_route_5,sjt_tile,base,global route (cloned gates; new grid; padded cells; detailed route not finished),,-4.9,-15.2,6.2,0,,,tile_route_5.rst
+lane_signoff_4,sjt_lane,base,full sign-off (SIGNOFF PASS: 28 passed),44262,7.4,0,3.2,0,0,6951,lane_route_7.rst

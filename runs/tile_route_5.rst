@@ -93,12 +93,42 @@ node and skid counters (``u_merge/u_node_low/out_data[35]``,
 input margin, so sign-off's constraints would read about -5.5 ps at
 ``u_router/beat_data[42]``.
 
+4. Detailed routing, first pass
+===============================
+
+The router's first pass, at seven threads beside the lane's sign-off,
+left fewer markers in less than half the CPU time of run tile_route_4::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    199      0    151      0      9      0      2      0
+    EOL                  0      0    642      0    127      0     81      0      8      0      1      0      0
+    Metal Spacing       90      0    282      0    740      0    241      0     30      0      1      0      0
+    Recheck             17      0   3498      0   2332      0    537      0     54      0      3      0      1
+    Short                0      1    942     42    366     20    290     23    154      0     11      0      0
+    eolKeepOut           0      0   4338      0    425      0    452      0     48      0      3      0      0
+    [INFO DRT-0267] cpu time = 02:43:34, elapsed time = 00:27:59, memory = 16386.38 (MB), peak = 17704.85 (MB)
+
+==============================  ==================  ==================
+First pass                      tile_route_4        tile_route_5
+==============================  ==================  ==================
+violations                      19,502              16,162
+M3 spacing                      1,132               740
+M4 spacing and shorts           1,224               531
+M5 shorts                       382                 154
+CPU time                        6 h 15 min          2 h 44 min
+wall time                       55 min              28 min
+==============================  ==================  ==================
+
+The padding took the most off M3 to M5, where cells' pin access vias and
+neighbours' wires met, and more than halved the pass's work; the M2
+end-of-line and recheck markers, about half the total, stay. Whether the
+later full passes shrink alike is read from the rest of the run.
+
 4. Not run
 ==========
 
-Detailed routing was started with the router's markers kept after every
-pass, to read where the first passes leave them; it cannot finish inside
-this working session, and the finish stage and sign-off of this run are
+Detailed routing continues beyond its first pass; it cannot finish with
+the finish stage and sign-off inside this working session, so they are
 still to come. The drop figure of the new grid was measured by sign-off
 on run tile_route_4's routed database with the grid rebuilt (run
 tile_ir_1: 1.40% on VDD, 1.67% on VSS), not yet on this build.

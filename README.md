@@ -7,51 +7,54 @@ The base revision is built now. The final revision adds a 256-bit join filter pe
 
 ![Routed tile](doc/images/tile_routed.png)
 
-*The routed tile (run tile_route_3, base revision), M4 (blue), M5 (green), M6 (amber), M7 (red) and M8 (violet) drawn from its GDS by flow/route_picture.py. The four lanes fill the corners, the spine between them holds the top's logic, its M7 trunk and the two window SRAMs, and the lanes' ports face the spine.*
+*The routed tile (run tile_route_4, base revision), M4 (blue), M5 (green), M6 (amber), M7 (red) and M8 (violet) drawn from its GDS by flow/route_picture.py. The four lanes fill the corners, the spine between them holds the top's logic, its M7 trunk and the two window SRAMs, and the lanes' ports face the spine.*
 
 ![Routed lane](doc/images/lane_routed.png)
 
-*The routed lane (run lane_route_6, base revision), M4 (blue), M5 (green) and M6 (amber) drawn from its GDS. The four banks stand upright along the north and south edges, the two run buffers lie on the west edge, and the ports are on the east edge.*
+*The routed lane (run lane_route_7, base revision), M4 (blue), M5 (green) and M6 (amber) drawn from its GDS. The four banks stand upright along the north and south edges, the two run buffers lie on the west edge, and the ports are on the east edge.*
 
 ## Status
 
 RTL freeze is declared: the RTL is frozen at commit 9357bb1, with the outline of both levels in the specification (Section 13). An RTL change now needs a reason from a report, a review or a failing test.
-The design is **not signed off**. The first full pass of the base revision is complete: both levels are routed with GDS, and both have a full `signoff` run.
-The lane gives SIGNOFF PASS (run lane_signoff_2, 27 checks passed) on the routed database and GDS of run lane_route_6.
-The tile ends SIGNOFF OPEN (run tile_signoff_2, 23 checks passed, on the layout of run tile_route_3): every miss is listed in `signoff/pending` with its figure and cause.
-The next tile build (run tile_route_4, on the routed lane's views, with pins kept off the power straps) reached global route with no overflow and -5.75 ps of setup on placement parasitics; its detailed routing is not yet recorded.
-Lane figures come from runs lane_route_6 and lane_signoff_2, made with the RTL and scripts of commit 2fb9471. Tile figures come from runs tile_route_3 and tile_signoff_2, made with the RTL and scripts of commit 2937240 (its stages through detailed routing ran on the scripts of commit 9093623), and from `make targets` on both routed databases.
+The design is **not signed off**. The closure of the base revision is under way and the final revision has no layout yet.
+The lane was rebuilt with its SRAM grids kept clear of the signal pins (run lane_route_7, DR-19); it gives SIGNOFF PASS (run lane_signoff_4, 28 checks passed), with setup +7.4 ps, hold +3.2 ps and a drop of 0.35% on VDD and 0.38% on VSS.
+The tile's last complete layout is run tile_route_4 (routed lane views, pins off the power straps). Its sign-off (run tile_signoff_3) gives SIGNOFF FAIL with 21 checks passed: the abstract, routing and LVS misses are closed, and setup on a clock gate, hold at direct input registers, slew on one net after the ECO round's swaps, the static drop and the lanes' old DRC markers remain, each in `signoff/pending`.
+The next tile build (run tile_route_5) carries the fixes that need a new layout: cloned clock gates, the stronger top grid (DR-20), an input hold margin, padded cells and frozen pins. At global route its clock-gate enables meet by +14.2 ps on placement parasitics (+4.4 ps on the global route's), and its detailed routing was not finished in this working session.
+Lane figures come from runs lane_route_7 and lane_signoff_4, made with the scripts of commit 6bfc194 (the finish stage) and the sign-off configuration of commit 3ae0caa. Tile figures come from runs tile_route_4 and tile_signoff_3 (scripts of commit 2937240, routed on those of 9093623), and from `make targets` on tile_route_4 with the lane of run lane_route_6. The drop of the new top grid comes from run tile_ir_1, sign-off's drop check on tile_route_4's routed database with the grid rebuilt.
 
-The following table compares the specification's targets with what has been measured.
+The following table compares the specification's targets, as the requirements give them, with what has been measured.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Merge rate | at least 0.98 records per cycle | 0.9927 | bench run merge_rate | met |
-| Partition rate | at least 1.96 records per cycle | 1.9996 | bench run partition_workload | met |
+| Partition rate | at least 1.96 records per cycle | 1.9996 (base); build 1.9868, probe 1.9885 with the filter | bench runs partition_workload and filter | met |
 | Credit request after a freed slot | at most 8 cycles | 5 | every bench run | met |
 | Coverage | 90% of lines and branches | 99.85% lines, 98.54% branches | `signoff run --only coverage` (CI) | met |
 | Lane starting utilization, final | 50% | 50.71% | flow/floorplan.py, frozen outline | met |
-| Lane starting utilization, base | about 48% | 48.64% | flow/targets/utilization.py, run lane_route_6 | met |
-| Lane setup and hold | met | setup +3.1 ps, hold +4.5 ps (worst over modes and corners) | sign-off, run lane_signoff_2 | met |
-| Lane port budgets | port skew at most 45.45 ps | 40.0 ps | sign-off, run lane_signoff_2 | met |
-| Tile setup (func, slow) | met | -78.7 ps on 9 clock-gate enables | sign-off, run tile_signoff_2 | open |
-| Tile hold | met | -11.7 ps (slow) on 2 to 4 direct input registers | sign-off, run tile_signoff_2 | open |
-| Tile port budgets | as the limits | all pass | sign-off clocks check, run tile_signoff_2 | met |
-| Flat timing (func, slow) | met | setup -78.7 ps, hold -23.8 ps | flow/targets/flat_timing.py, run tile_route_3 with lane_route_6 | open |
-| Clock insertion delay, flat | at most 590 ps | 502.9 ps (slow), 332.4 ps (fast) | flow/targets/clock_insertion.py, same run | met |
-| Clock skew, flat | at most 100 ps | 82.6 ps (slow), 51.8 ps (fast) | flow/targets/clock_insertion.py, same run | met |
-| Channel between lanes | at most 12 um | 11.976 um | flow/targets/channels.py, run tile_route_3 | met |
-| SLVT share of cells | at most 28% per level and overall | lane 22.86%, top 17.81%, overall 21.95% | flow/targets/slvt_share.py, routed runs lane_route_6 and tile_route_3 | met |
+| Lane starting utilization, base | about 46% | 48.64% | flow/targets/utilization.py, run lane_route_6 | see below |
+| Lane setup and hold | met | setup +7.4 ps, hold +3.2 ps (worst over modes and corners) | sign-off, run lane_signoff_4 | met |
+| Lane port budgets | port skew at most 45.45 ps | 18.1 ps (func, slow) | sign-off, run lane_signoff_4 | met |
+| Tile port budgets | as the limits | all pass | sign-off clocks check, run tile_signoff_3 | met |
+| Tile setup (func, slow) | met | -16.6 ps on 2 clock-gate enables | sign-off, run tile_signoff_3 | open |
+| Tile hold | met | -21.9 ps (slow) on direct input registers | sign-off, run tile_signoff_3 | open |
+| Tile slew | at most 0.32 ns | 29 pins over by at most 18 ps (fast), one u_egress net | sign-off, run tile_signoff_3 | open |
+| Flat timing, func and shift | met | setup -16.6 ps; hold -15.8 ps (slow), -2.7 ps (fast) | flow/targets/flat_timing.py, run tile_route_4 with lane_route_6 | open |
+| Clock insertion delay, flat | at most 590 ps | 491.3 ps (slow), 330.5 ps (fast) | flow/targets/clock_insertion.py, same runs | met |
+| Clock skew, flat | at most 100 ps | 74.0 ps (slow), 58.7 ps (fast) | flow/targets/clock_insertion.py, same runs | met |
+| Channel between lanes | at most 12 um | 11.976 um | flow/targets/channels.py, run tile_route_4 | met |
+| SLVT share of cells | at most 28% per level and overall | lane 22.86%, top 17.57%, overall 21.90% | flow/targets/slvt_share.py, runs lane_route_6 and tile_route_4 | met |
 | Pin sides and macro orientations | as planned | all 507 tile pins and 394 lane ports in place | flow/targets/pin_sides.py, same runs | met |
-| Lane cells | about 27,000 | 44,282 | flow/targets/slvt_share.py, run lane_route_6 | over estimate |
-| Top cells | about 13,000 (sign-off bar 39,000) | 39,276 without fill and taps | flow/targets/slvt_share.py, run tile_route_3 | over estimate |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.37% VDD, 0.38% VSS; top 3.49% VDD, 3.42% VSS | sign-off, runs lane_signoff_2 and tile_signoff_2 | lane met, top open |
-| Routed database and GDS | both levels | both routed with GDS; the tile's router left 9 markers where pins stand on power straps | runs lane_route_6, tile_route_3 | lane done, tile open |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (27 passed); tile SIGNOFF OPEN (23 passed) | runs lane_signoff_2, tile_signoff_2 | lane met, tile open |
+| Static IR drop | 3% per rail, both levels added (0.5% lane, 2.5% top) | lane 0.35% VDD, 0.38% VSS; top 3.49% VDD, 3.42% VSS; new top grid 1.40% VDD, 1.67% VSS | sign-off, runs lane_signoff_4, tile_signoff_3 and tile_ir_1 | lane met, top open |
+| Lane cells | about 27,000 | 44,282 placed (43,429 synthesized) | flow/targets/slvt_share.py, run lane_route_6 | over estimate |
+| Top cells | about 13,000 | 39,190 placed (35,352 synthesized) | flow/targets/slvt_share.py, run tile_route_4 | over estimate |
+| Routed database and GDS | both levels | lane routed with GDS, 0 router violations (run lane_route_7); tile routed with GDS, 0 router violations (run tile_route_4) | runs lane_route_7, tile_route_4 | done |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (28 passed); tile SIGNOFF FAIL (21 passed) | runs lane_signoff_4, tile_signoff_3 | lane met, tile open |
 
-Closed: the specification, interface and design review (DR-1 to DR-18), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, mutants and coverage above their bars, coverage in CI), scan chains stitched gate by gate that end on reset flops, the lane's routing, GDS and sign-off, the tile's routing and GDS, a full `signoff` run at both levels, the project's target scripts and flat timing on the routed views, the scan shift and four-state checks on both routed netlists, the hand-off views (`make handoff`), and RTL freeze.
-Open against sign-off (each in `signoff/pending`): the tile's setup on clock-gate enables, hold on a few direct input registers and, in flat timing, from the lanes to the merge's skid registers; the tile's layout made with the abstract of the lane's tree rather than the routed lane's (one LVS short into a lane); pins on power straps at the tile's edge (5 shorts); 4 M4 spacing markers at a bank SRAM's edge inside the lane, which the lane's own sampled DRC run did not draw; the top's static drop; and the final revision's layout.
-Further weaknesses: `scan_en`'s own paths are timed in no mode, since the tile's functional mode holds it low and shift holds it high; sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
+The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
+
+Closed: the specification, interface and design review (DR-1 to DR-20), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, the join filter at full rate with its drop counter and resets between build and probe, mutants and coverage above their bars), scan chains stitched gate by gate, the lane's SRAM grids clear of the signal pins, the tile's abstract, routing and LVS on the routed lane's views, `scan_en` timed in shift mode at both levels, the scan shift and four-state checks on the routed netlists, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
+Open against sign-off (each in `signoff/pending`): the tile's setup at a clock gate, hold at direct input registers, slew after the ECO round's swaps, the top's static drop and the lanes' M4 markers in the tile's layout, all of which wait for run tile_route_5's layout with the rebuilt lane; flat timing; and the final revision's layout.
+Further weaknesses: the ECO round can swap threshold voltages but cannot yet add hold buffers without the router walking the whole block (a trial on the lane rewired 44,039 other nets for 120 changed ones and lost hold); the tile's detailed routing takes over four hours, so `make signoff` cannot yet rebuild both revisions in a working session; sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
 ## Use
 
@@ -60,13 +63,13 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 30 minutes |
+| `make ci` | the checks above, about 24 minutes |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
-| `make finish-lane`, `make tile-finish` | the base revision of each level to GDS |
-| `make signoff` | every level rebuilt to GDS, then `signoff` and the project's own checks (outside CI) |
+| `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
+| `make signoff` | both revisions of every level rebuilt to GDS, then `signoff`, the project's own checks and the DEF comparison (outside CI) |
 | `make targets`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each revision and level in `build/handoff/REVISION/LEVEL`, with a manifest |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make xcheck`, `make scan-check` | four-state reset check and scan shift simulation |
 | `make mutant-proof` | proof that the surviving lane-input mutant is equivalent at the tile |
