@@ -49,3 +49,5 @@ tile_ir_1,sjt_tile,base,sign-off drop check on tile_route_4 with the grid rebuil
 tile_synth_final_1,sjt_tile,final,synthesis only (35291 cells),35291,,,,,,,tile_route_5.rst
 tile_route_5,sjt_tile,base,global route (cloned gates; new grid; padded cells; detailed route not finished),,-4.9,-15.2,6.2,0,,,tile_route_5.rst
 lane_signoff_4,sjt_lane,base,full sign-off (SIGNOFF PASS: 28 passed),44262,7.4,0,3.2,0,0,6951,lane_route_7.rst
+scan_en_lane_1,sjt_lane,base,sign-off timing with scan_en free in shift (8176 endpoints; hold 16.5 ps FF),,,,3.2,,,,tile_route_4.rst
+scan_en_tile_1,sjt_tile,base,sign-off timing with scan_en free in shift (10511 endpoints; hold 3.9 ps FF),,,,-21.9,,,,tile_route_4.rst

@@ -223,3 +223,26 @@ the router's first-stage registers into lane 1's input registers
 -2.7 ps, 16 endpoints), which the top's hold repair met against the
 lane's view. Flat timing reads such paths a few ps worse than the view.
 
+9. scan_en in shift
+===================
+
+With ``scan_en`` left free in shift at 20% of the shift period (10 ns),
+sign-off's timing checks (``--only timing``) were run on this layout (run
+scan_en_tile_1) and on the lane of run lane_route_6 (run scan_en_lane_1).
+Every scan flop's SE pin and every clock gate's test enable is now a
+timed endpoint of ``scan_en``.
+
+==============================  ==================  ==================
+Figure                          lane                tile
+==============================  ==================  ==================
+scan_en endpoints               8,176               10,511
+worst setup, SS                 7.332 ns            6.694 ns
+worst hold, SS                  36.5 ps             14.7 ps
+worst hold, FF                  16.5 ps             3.9 ps
+==============================  ==================  ==================
+
+The tile's count includes the four lanes' ``scan_en`` pins, and its
+``hclk`` registers of chain 5 are timed from ``hclk``. No other endpoint's
+slack moved by more than 0.5 ps, and the shift hold misses at the direct
+input registers are unchanged.
+
