@@ -136,8 +136,11 @@ power                           42.7 mW             42.7 mW
 DRC windows drawn               40 of 196           40 of 196
 ==============================  ==================  ==================
 
-The DRC deck drew 40 of the lane's 196 windows and judged no marker; the
-macro via check above is what holds every bank's pin edge. The four-state
+The DRC deck drew 40 of the lane's 196 windows and judged no marker. Two
+more draws (``signoff run signoff/sjt_lane.toml --only drc --seed 2`` and
+``--seed 3``, runs lane_drc_seed2_2 and lane_drc_seed3_2) passed too;
+which windows they drew was not read. The macro via check above is what
+holds every bank's pin edge. The four-state
 check (814 cycles, 0 unknown) and the scan shift through all 8 chains
 (0 of 48 bits wrong) pass on this run's routed netlist.
 
