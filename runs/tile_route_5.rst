@@ -121,8 +121,21 @@ wall time                       55 min              28 min
 
 The padding took the most off M3 to M5, where cells' pin access vias and
 neighbours' wires met, and more than halved the pass's work; the M2
-end-of-line and recheck markers, about half the total, stay. Whether the
-later full passes shrink alike is read from the rest of the run.
+end-of-line and recheck markers, about half the total, stay. The next two
+full passes shrank more:
+
+=========  ==========================  ==========================
+Iteration  tile_route_4                tile_route_5
+=========  ==========================  ==========================
+0          19,502; 6 h 15 min CPU      16,162; 2 h 44 min CPU
+1          3,122; 9 h 48 min CPU       1,917; 3 h 27 min CPU
+2          2,187; 7 h 27 min CPU       1,367; 1 h 55 min CPU
+0 to 2     3 h 25 min wall             1 h 29 min wall
+=========  ==========================  ==========================
+
+The three full passes took 8 h 6 min of CPU against 23 h 30 min. The wall
+times ran beside the lane's sign-off, the CI trial and two helper runs,
+so they are longer than seven idle threads would give.
 
 4. Not run
 ==========
