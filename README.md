@@ -54,7 +54,7 @@ The requirements put the base revision's starting utilization at about 46%, four
 
 Closed: the specification, interface and design review (DR-1 to DR-21), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, the join filter at full rate with its drop counter and resets between build and probe, mutants and coverage above their bars), scan chains stitched gate by gate, the lane's SRAM grids clear of the signal pins, the tile's abstract, routing and LVS on the routed lane's views, `scan_en` timed in shift mode at both levels, the scan shift and four-state checks on the routed netlists, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
 Open against sign-off (each in `signoff/pending`): the tile's setup at a clock gate, hold at direct input registers, slew after the ECO round's swaps, the top's static drop and the lanes' M4 markers in the tile's layout, all of which wait for run tile_route_5's layout with the rebuilt lane; flat timing; and the final revision's layout.
-Further weaknesses: the ECO round can swap threshold voltages but cannot yet add hold buffers without the router walking the whole block (a trial on the lane rewired 44,039 other nets for 120 changed ones and lost hold); the tile's detailed routing takes over four hours, so `make signoff` cannot yet rebuild both revisions in a working session; sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
+Further weaknesses: the ECO round can swap threshold voltages but cannot yet add hold buffers without the router walking the whole block (a trial on the lane rewired 44,039 other nets for 120 changed ones and lost hold); the tile's detailed routing took over four hours in run tile_route_4, and with padded cells the router's three full passes of run tile_route_5 took 1 h 29 min instead of 3 h 25 min, but `make signoff` has not yet been timed end to end; sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
 ## Use
 
