@@ -3,18 +3,51 @@
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
+# Net names
+# ===========================================================================
+# A Verilog netlist cannot hold a cell and a net of one name, and the tile's
+# trunk buffers drive nets named after themselves (clk_trunk_0, clk_split,
+# clk_branch_u_lane0 and the rest), so such a net takes the suffix _net.
+# This comes first, because a SPEF reader takes such a net's inner nodes
+# for pins of the cell (STA-1652) and loses part of its parasitics.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+            utl::error FLW 965 "net $name shares its name with a cell and cannot be renamed"
+        }
+        incr renamed
+    }
+}
+
+# ===========================================================================
 # Extracted timing
 # ===========================================================================
 # Extraction runs in a session of its own, since extract_parasitics drops
 # the router's patches from the database it works on
 set_propagated_clock [all_clocks]
-set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-set ::env(ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
-set ::env(ECO_SPEF) $eco_spef
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(SJT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_spef
+set ::sjt_eco_odb  $::env(RESULTS_DIR)/5_3_eco.odb
+set ::sjt_eco_spef $::env(RESULTS_DIR)/5_3_eco.spef
+set ::sjt_eco_def  $::env(RESULTS_DIR)/5_3_eco.def
+
+proc sjt_extract {odb} {
+    set ::env(ECO_ODB) $odb
+    set ::env(ECO_SPEF) $::sjt_eco_spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(SJT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::sjt_eco_spef
+    }
+}
+
+if {$renamed} {
+    write_db $::sjt_eco_odb
+    sjt_extract $::sjt_eco_odb
+} else {
+    sjt_extract $::env(RESULTS_DIR)/5_2_route.odb
 }
 
 # Setup is judged with scan_en held low, as sign-off's functional mode does,
@@ -34,124 +67,147 @@ proc sjt_functional {held} {
     }
 }
 
-# Worst setup and hold over both corners. Hold on direct input paths binds
+# Worst setup and hold of each corner. Hold on direct input paths binds
 # at the slow corner, where the derate spreads the clock paths most.
 proc sjt_eco_slack {} {
-    set setup {}
-    set hold {}
+    set slack {}
     sjt_functional 1
     foreach scene {slow fast} {
-        lappend setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+        dict set slack setup_$scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
     }
     sjt_functional 0
     foreach scene {slow fast} {
-        lappend hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+        dict set slack hold_$scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
     }
-    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+    return $slack
 }
 
-lassign [sjt_eco_slack] setup_before hold_before
-set slew_before [sta::max_slew_violation_count]
+proc sjt_eco_figures {figures stage} {
+    set slack [sjt_eco_slack]
+    dict for {check value} $slack {
+        puts $figures [format "%-28s %.1f" ${check}_${stage}_ps $value]
+    }
+    puts $figures [format "%-28s %d" slew_violations_$stage [sta::max_slew_violation_count]]
+    return $slack
+}
+
 set figures [open $::env(REPORTS_DIR)/5_3_eco.txt w]
-puts $figures [format "%-28s %.1f" setup_wns_before_ps $setup_before]
-puts $figures [format "%-28s %.1f" hold_wns_before_ps $hold_before]
-puts $figures [format "%-28s %d" slew_violations_before $slew_before]
+fconfigure $figures -buffering line
+puts $figures [format "%-28s %d" nets_renamed $renamed]
+set slack_before [sjt_eco_figures $figures before]
+set setup_before [tcl::mathfunc::min [dict get $slack_before setup_slow] [dict get $slack_before setup_fast]]
+set hold_before  [tcl::mathfunc::min [dict get $slack_before hold_slow] [dict get $slack_before hold_fast]]
 
-# ===========================================================================
-# Repair
-# ===========================================================================
-# Only a design that misses timing on extracted parasitics is touched, and
-# only by changes of threshold voltage, which keep every cell's layout and
-# wires. A detailed route after buffers or resized cells walked the whole
-# lane and left 658,853 violations at 30% of its first pass, so repairs that
-# need new wires are left to the flow's earlier stages.
-if {$setup_before < 0 || $hold_before < 0} {
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
+# The route stage erases HOLD_SLACK_MARGIN before this hook runs, so the
+# value is read back from the environment that the stage started with
+if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+    set environ [open /proc/[pid]/environ rb]
+    foreach entry [split [read $environ] \0] {
+        regexp {^HOLD_SLACK_MARGIN=(.*)$} $entry -> hold_margin
     }
+    close $environ
+}
+if {![info exists hold_margin] || ![string is double -strict $hold_margin]} {
+    utl::error FLW 966 "HOLD_SLACK_MARGIN is not set for the ECO round"
+}
+puts $figures [format "%-28s %.1f" hold_margin_ps $hold_margin]
 
-    # Setup: each cell on the worst path to a failing endpoint goes one
-    # threshold voltage faster (RVT to LVT, LVT to SLVT), round by round,
-    # while the share of SLVT cells stays under the plan's 28%. The swaps
-    # are made here by swapMaster, since repair_timing's own Vt swap starts
-    # incremental global routing, which stopped the tile's round with a
-    # segmentation fault in GlobalRouter::addDirtyNet on the routed database.
-    # Flops, clock gates and clock-tree cells keep their threshold voltage.
-    proc sjt_slvt_share {} {
-        set all 0
-        set slvt 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [[$inst getMaster] getName]
-            if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
-                incr all
-                if {$vt eq "SL"} {
-                    incr slvt
+# ===========================================================================
+# Threshold voltages
+# ===========================================================================
+# Swaps between threshold voltages keep every cell's layout and wires, so
+# they are made before incremental global routing starts to watch the
+# database: it would strip the wires of every net on a swapped cell.
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup: each cell on the worst path to a failing endpoint goes one
+# threshold voltage faster (RVT to LVT, LVT to SLVT), round by round, while
+# the share of SLVT cells stays under the plan's 28%. The swaps are made
+# here by swapMaster, since repair_timing's own Vt swap stopped the tile's
+# round with a segmentation fault in GlobalRouter::addDirtyNet. Flops,
+# clock gates and clock-tree cells keep their threshold voltage.
+proc sjt_slvt_share {} {
+    set all 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+            incr all
+            if {$vt eq "SL"} {
+                incr slvt
+            }
+        }
+    }
+    expr {$all ? double($slvt) / $all : 0.0}
+}
+
+proc sjt_setup_swaps {rounds} {
+    set db [ord::get_db]
+    set swaps 0
+    sjt_functional 1
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 \
+                       -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {![llength $paths] || [sjt_slvt_share] > 0.27} {
+            break
+        }
+        set before $swaps
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+                    continue
+                }
+                if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]
+                    || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+                    set target [$db findMaster $faster]
+                    if {$target ne "NULL"} {
+                        $inst swapMaster $target
+                        incr swaps
+                    }
                 }
             }
         }
-        expr {$all ? double($slvt) / $all : 0.0}
-    }
-    proc sjt_setup_swaps {rounds} {
-        set db [ord::get_db]
-        set swaps 0
-        sjt_functional 1
-        for {set round 0} {$round < $rounds} {incr round} {
-            set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 \
-                           -endpoint_path_count 1 -unique_paths_to_endpoint]
-            if {![llength $paths] || [sjt_slvt_share] > 0.27} {
-                break
-            }
-            set before $swaps
-            foreach path $paths {
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    if {[get_property $pin direction] ne "output"} {
-                        continue
-                    }
-                    set iterm [sta::sta_to_db_pin $pin]
-                    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
-                        continue
-                    }
-                    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]
-                        || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
-                        set target [$db findMaster $faster]
-                        if {$target ne "NULL"} {
-                            $inst swapMaster $target
-                            incr swaps
-                        }
-                    }
-                }
-            }
-            if {$swaps == $before} {
-                break
-            }
+        if {$swaps == $before} {
+            break
         }
-        sjt_functional 0
-        return $swaps
     }
+    sjt_functional 0
+    return $swaps
+}
+
+proc sjt_hold_endpoints {} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$path pin]
+    }
+    return $pins
+}
+
+if {$setup_before < 0} {
     puts $figures [format "%-28s %d" setup_swaps [sjt_setup_swaps 3]]
     puts $figures [format "%-28s %.3f" slvt_share_after [sjt_slvt_share]]
+}
 
-    # Repair's smallest buffer outweighs the setup room of some direct input
-    # paths, so the driver of each hold endpoint gets the regular threshold
-    # voltage instead, and a swap that costs setup is taken back
-    proc sjt_hold_endpoints {} {
-        set pins {}
-        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            lappend pins [$path pin]
-        }
-        return $pins
-    }
-
-    set db [ord::get_db]
+# Hold: the driver of each failing endpoint first gets the regular
+# threshold voltage, which costs no wire, and a swap that costs setup is
+# taken back
+if {$hold_before < 0} {
     set swapped {}
     foreach pin [sjt_hold_endpoints] {
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -178,37 +234,419 @@ if {$setup_before < 0 || $hold_before < 0} {
             }
         }
     }
-    global_connect
     puts $figures [format "%-28s %d" hold_drivers_swapped [dict size $swapped]]
-    # Every change must keep the cell's layout, so the wires stay as routed
-    # and the extracted parasitics still hold. Neither global nor detailed
-    # routing runs here: incremental global routing took the wires of the
-    # nets on swapped cells and left them open.
-    proc sjt_footprint {master} {
-        regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+
+# ===========================================================================
+# Hold buffers
+# ===========================================================================
+# Buffers are inserted at both corners up to the flow's hold margin, with
+# scan_en free. Only new and resized cells are legalized, and only the
+# nets on their pins lose their wires and are routed again.
+proc sjt_footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+
+# Identity and size of every net's wire, to find the nets that lost or
+# changed their wires
+proc sjt_wiring {} {
+    set wiring {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set wiring [$net getName] {}
+        } else {
+            dict set wiring [$net getName] [list [$wire getId] [$wire length] [$wire count]]
+        }
     }
+    return $wiring
+}
+
+# Shapes of a net's wire, to find the visible nets that the router moved
+proc sjt_geometry {net} {
+    set shapes {}
+    if {[$net getWire] ne "NULL"} {
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set path_itr [odb::dbWirePathItr]
+        $path_itr begin [$net getWire]
+        while {[$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    lsort $shapes
+}
+
+# Slew: a faster flavour has a larger input capacitance, so the setup
+# swaps can push a shared driver over its slew limit (29 pins of one select
+# net in run tile_signoff_3). Those drivers are repaired with the hold
+# buffers, and their new and resized cells are placed and routed with them.
+set slew_after_swaps [sta::max_slew_violation_count]
+puts $figures [format "%-28s %d" slew_violations_after_swaps $slew_after_swaps]
+# The stage erases SLEW_MARGIN too, so it is read back like the hold margin
+if {[info exists ::env(SLEW_MARGIN)]} {
+    set slew_margin $::env(SLEW_MARGIN)
+} else {
+    set environ [open /proc/[pid]/environ rb]
+    foreach entry [split [read $environ] \0] {
+        regexp {^SLEW_MARGIN=(.*)$} $entry -> slew_margin
+    }
+    close $environ
+}
+if {![info exists slew_margin] || ![string is double -strict $slew_margin]} {
+    utl::error FLW 975 "SLEW_MARGIN is not set for the ECO round"
+}
+
+set rerouted 0
+if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
+    set rerouted 1
+    set_dont_use $::env(DONT_USE_CELLS)
+    set wiring_start [sjt_wiring]
+    global_route -start_incremental -allow_congestion
+    sjt_functional 0
+    if {$slew_after_swaps > 0} {
+        repair_design -slew_margin $slew_margin -verbose
+        puts $figures [format "%-28s %d" slew_violations_after_repair [sta::max_slew_violation_count]]
+    }
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    # repair_timing -hold can leave an endpoint behind (RSZ-0064). Each one
+    # that still misses gets a buffer of its own where 30 ps of setup room
+    # allows it.
+    set leftovers 0
+    foreach pin [sjt_hold_endpoints] {
+        if {[get_property $pin slack_max] < 30} {
+            continue
+        }
+        utl::info FLW 974 "hold leftover [get_full_name $pin]: hold [format %.1f [get_property $pin slack_min]] ps,\
+            setup [format %.1f [get_property $pin slack_max]] ps"
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [list $pin] \
+            -buffer_name eco_hold_$leftovers -net_name eco_hold_net_$leftovers
+        incr leftovers
+    }
+
+    set moved {}
+    set resized 0
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]
-            || [sjt_footprint [dict get $before [$inst getName]]] ne [sjt_footprint [[$inst getMaster] getName]]} {
-            utl::error FLW 963 "the ECO round changed the layout of [$inst getName]"
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            dict set moved $name $inst
+        } elseif {[sjt_footprint [dict get $masters_before $name]] ne [sjt_footprint [[$inst getMaster] getName]]} {
+            dict set moved $name $inst
+            incr resized
+        }
+    }
+    puts $figures [format "%-28s %d" hold_buffers [expr {[dict size $moved] - $resized}]]
+    puts $figures [format "%-28s %d" hold_leftover_buffers $leftovers]
+    puts $figures [format "%-28s %d" cells_resized $resized]
+
+    # Legalize the new and resized cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Incremental routing of the changed nets
+    set changed {}
+    dict for {name inst} $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set route_start [clock milliseconds]
+    global_route -end_incremental -allow_congestion
+
+    # The global router also strips the nets whose pins repair touched and
+    # then restored, so those are routed again too
+    set stripped 0
+    dict for {name wiring} [sjt_wiring] {
+        if {$wiring eq {} && [dict exists $wiring_start $name] && [dict get $wiring_start $name] ne {}
+            && ![dict exists $changed $name]} {
+            dict set changed $name [$block findNet $name]
+            incr stripped
+        }
+    }
+    if {$stripped > [dict size $changed] / 2} {
+        utl::error FLW 967 "incremental global routing stripped $stripped nets off the ECO"
+    }
+    puts $figures [format "%-28s %d" nets_stripped_by_repair $stripped]
+    puts $figures [format "%-28s %d" nets_rerouted [dict size $changed]]
+
+    # The detailed router's first pass opens every worker that holds a
+    # routed net, which walked the whole block for a few new nets. Every
+    # net away from the change is therefore made special for the route,
+    # with its wires, vias and patches copied as its own special wires: the
+    # router and its pin access then see the changed nets only, and keep
+    # clear of the rest. Nets with M1 or M2 over a new or resized cell stay
+    # visible, since the router must be free to move them (held wires over
+    # new buffers' pins left 20 shorts that it could not mend).
+    # Patches are read from a DEF, since the wire path iterator skips them.
+    # The router stops on the guides of a special net (DRT-0218), and its
+    # write-back drops the wires of special nets, so guides and wires are
+    # taken off those nets for the route and put back after.
+    set wiring_before [sjt_wiring]
+
+    # New and resized cells, a tenth of a micron around, by 2 um tiles
+    set micron [$block getDbUnitsPerMicron]
+    set tile [expr {2 * $micron}]
+    set reach [expr {$micron / 10}]
+    set near {}
+    dict for {name inst} $moved {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $reach}]
+        set y1 [expr {[$box yMin] - $reach}]
+        set x2 [expr {[$box xMax] + $reach}]
+        set y2 [expr {[$box yMax] + $reach}]
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                dict lappend near $x,$y [list $x1 $y1 $x2 $y2]
+            }
         }
     }
 
-    lassign [sjt_eco_slack] setup_after hold_after
-    puts $figures [format "%-28s %.1f" setup_wns_after_ps $setup_after]
-    puts $figures [format "%-28s %.1f" hold_wns_after_ps $hold_after]
-    puts $figures [format "%-28s %d" slew_violations_after [sta::max_slew_violation_count]]
+    proc sjt_near {near tile x1 y1 x2 y2} {
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                if {![dict exists $near $x,$y]} {
+                    continue
+                }
+                foreach box [dict get $near $x,$y] {
+                    lassign $box bx1 by1 bx2 by2
+                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                        return 1
+                    }
+                }
+            }
+        }
+        return 0
+    }
+
+    # A box of odd width stops dbSBox::create unless its direction is given
+    proc sjt_held_box {swire layer x1 y1 x2 y2} {
+        if {$x2 - $x1 >= $y2 - $y1} {
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 1 [expr {$y2 - $y1}]
+        } else {
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 2 [expr {$x2 - $x1}]
+        }
+    }
+
+    write_def $::sjt_eco_def
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set path_itr [odb::dbWirePathItr]
+    set hidden {}
+    set neighbours {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes {}
+        set visible 0
+        $path_itr begin [$net getWire]
+        while {!$visible && [$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                    lappend shapes [list $via [$point getX] [$point getY]]
+                } else {
+                    set level [[$shape getTechLayer] getRoutingLevel]
+                    lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+                if {$level <= 2 && [sjt_near $near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    set visible 1
+                    break
+                }
+            }
+        }
+        if {$visible} {
+            dict set neighbours [$net getName] [sjt_geometry $net]
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[llength $shape] == 3} {
+                odb::dbSBox_create $swire {*}$shape STRIPE
+            } else {
+                sjt_held_box $swire {*}$shape
+            }
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        set wire [$net getWire]
+        $wire detach
+        dict set hidden $net [list $wire $guides]
+        $net setSpecial
+    }
+    puts $figures [format "%-28s %d" neighbour_nets_visible [dict size $neighbours]]
+
+    set tech [$db getTech]
+    set def [open $::sjt_eco_def r]
+    set in_nets 0
+    set swire NULL
+    while {[gets $def line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 973 "net $name of $::sjt_eco_def is not in the database"
+            }
+            set swire NULL
+            if {[dict exists $hidden $net]} {
+                set swire [lindex [$net getSWires] 0]
+            }
+        } elseif {$swire ne "NULL"
+                  && [regexp {(?:NEW|ROUTED|FIXED)\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                          $line -> layer x y x1 y1 x2 y2]} {
+            sjt_held_box $swire [$tech findLayer $layer] \
+                [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+    }
+    close $def
+
+    # The router writes back access points only for the pins it accessed,
+    # and stopped in dbITerm::setAccessPoint (SIGSEGV) on the routed
+    # database's older ones, so those are cleared first
+    set access_slots 0
+    set masters {}
+    foreach inst [$block getInsts] {
+        set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+        $inst setPinAccessIdx -1
+    }
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set slot 0} {$slot < $access_slots} {incr slot} {
+                    $mpin clearPinAccess $slot
+                }
+            }
+        }
+    }
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    set failed [catch {detailed_route {*}$route_args} message]
+    dict for {net held} $hidden {
+        lassign $held wire guides
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
+    }
+    if {$failed} {
+        error $message
+    }
+    set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
+    set violations [detailed_route_num_drvs]
+
+    # Hidden nets must come back with their own wires, and no net that had
+    # a wire may be left without one
+    set open {}
+    set moved_away {}
+    dict for {name wiring} [sjt_wiring] {
+        if {$wiring eq {} && [dict exists $wiring_start $name] && [dict get $wiring_start $name] ne {}} {
+            lappend open $name
+        } elseif {![dict exists $changed $name] && ![dict exists $neighbours $name]
+                  && [dict exists $wiring_before $name] && [dict get $wiring_before $name] ne $wiring} {
+            lappend moved_away $name
+        }
+    }
+    if {[llength $open] || [llength $moved_away]} {
+        utl::error FLW 972 "after the ECO route [llength $open] nets have no wire and [llength $moved_away]\
+            hidden nets were rewired, [lindex [concat $open $moved_away] 0] first"
+    }
+    set rewired 0
+    dict for {name geometry} $neighbours {
+        if {[sjt_geometry [$block findNet $name]] ne $geometry} {
+            incr rewired
+        }
+    }
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+    puts $figures [format "%-28s %d" neighbour_nets_rewired $rewired]
+    puts $figures [format "%-28s %d" router_violations $violations]
+    puts $figures [format "%-28s %d" antenna_violations $antennas]
+    puts $figures [format "%-28s %.0f" route_wall_s $route_seconds]
+    utl::info FLW 968 "ECO route: [dict size $changed] nets routed again, $rewired of\
+        [dict size $neighbours] visible neighbours rewired, [dict size $hidden] nets held,\
+        $violations violations, $antennas antenna violations, [format %.0f $route_seconds] s"
+    if {$violations || $antennas} {
+        utl::error FLW 969 "the ECO route left $violations violations and $antennas antenna violations"
+    }
+}
+
+# The figures after the round read rewired nets extracted again
+if {$setup_before < 0 || $rerouted} {
+    if {$rerouted} {
+        write_db $::sjt_eco_odb
+        sjt_extract $::sjt_eco_odb
+    }
+    sjt_eco_figures $figures after
 } else {
     puts $figures "repair                       none needed"
 }
 
 # ===========================================================================
-# Netlist and supply hygiene
+# Supply hygiene
 # ===========================================================================
 # global_connect skips cells marked dont_touch (ODB-0383), and the tile's
 # post-tree step holds every clock buffer so, which left 4,004 supply pins of
 # the tile's gated-clock buffers on no net. The hold is lifted around the
-# connection only.
+# connection only. New hold buffers get their supplies here too.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isDoNotTouch]} {
@@ -239,21 +677,5 @@ if {$open_supplies} {
     utl::error FLW 964 "$open_supplies supply pins are on no net after global_connect"
 }
 
-# A Verilog netlist cannot hold a cell and a net of one name, and the tile's
-# trunk buffers drive nets named after themselves (clk_trunk_0, clk_split,
-# clk_branch_u_lane0 and the rest), so such a net takes the suffix _net.
-# Names only change, so the wires and the extracted parasitics are kept;
-# the final report extracts again under the new names.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-            utl::error FLW 965 "net $name shares its name with a cell and cannot be renamed"
-        }
-        incr renamed
-    }
-}
-puts $figures [format "%-28s %d" nets_renamed $renamed]
 close $figures
-file delete $eco_spef
+file delete $::sjt_eco_spef $::sjt_eco_odb $::sjt_eco_def
