@@ -270,6 +270,25 @@ def-compare:
 	exit $$status
 
 # ===========================================================================
+# Floorplan picture
+# ===========================================================================
+# The lane is an abstract in the tile, so its cells and SRAMs are drawn from
+# the lane's own DEF at each lane instance. The run names go into the title.
+PICTURE_TILE_DEF ?= $(TILE_RESULTS)/base/6_final.def
+PICTURE_LANE_DEF ?= $(LANE_RESULTS)/base/6_final.def
+PICTURE_LANE_LEF ?= $(TILE_LANE_VIEWS)/base/sjt_lane.lef
+PICTURE_TILE_RUN ?= tile_route_4
+PICTURE_LANE_RUN ?= lane_route_7
+PICTURE          ?= doc/images/tile_floorplan.png
+
+.PHONY: picture
+picture:
+	$(PYTHON) flow/floorplan_picture.py --tile-def $(PICTURE_TILE_DEF) --lane-def $(PICTURE_LANE_DEF) \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef $(PICTURE_LANE_LEF) \
+	    --title "sjt_tile, base revision, run $(PICTURE_TILE_RUN), lane contents from run $(PICTURE_LANE_RUN)" \
+	    --out $(PICTURE)
+
+# ===========================================================================
 # Hand-off views
 # ===========================================================================
 # GDS, abstract, Liberty of each corner, netlist, SPEF and constraints of
@@ -307,7 +326,7 @@ handoff-revision:
 	cp $(HANDOFF_LANE_DB).gds $(HANDOFF_LANE)/sjt_lane.gds
 	cp $(HANDOFF_LANE_DB).v $(HANDOFF_LANE)/sjt_lane.v
 	cp $(HANDOFF_LANE_DB).spef $(HANDOFF_LANE)/sjt_lane.spef
-	cp flow/sjt_lane/func.sdc $(HANDOFF_LANE)/sjt_lane_func.sdc
+	cat flow/sjt_lane/func.sdc flow/sjt_lane/func_mode.sdc >$(HANDOFF_LANE)/sjt_lane_func.sdc
 	cp flow/sjt_lane/shift.sdc $(HANDOFF_LANE)/sjt_lane_shift.sdc
 	for corner in fast typical slow; do \
 	    $(HANDOFF_VIEW) DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/$(HANDOFF_CONFIG) SJT_SIZES=$(SIZES) \
@@ -319,7 +338,7 @@ handoff-revision:
 	    --from sjt_lane.gds=$(HANDOFF_LANE_DB).gds sjt_lane.v=$(HANDOFF_LANE_DB).v \
 	    sjt_lane.spef=$(HANDOFF_LANE_DB).spef sjt_lane.lef=$(HANDOFF_LANE_DB).odb \
 	    $(foreach corner,fast typical slow,sjt_lane_$(corner).lib=$(HANDOFF_LANE_DB).odb+$(HANDOFF_LANE_DB).spef) \
-	    sjt_lane_func.sdc=flow/sjt_lane/func.sdc sjt_lane_shift.sdc=flow/sjt_lane/shift.sdc \
+	    sjt_lane_func.sdc=flow/sjt_lane/func.sdc+flow/sjt_lane/func_mode.sdc sjt_lane_shift.sdc=flow/sjt_lane/shift.sdc \
 	    sjt_lane_views.sdc=flow/sjt_lane/func.sdc
 
 	cp $(HANDOFF_TILE_DB).gds $(HANDOFF_TILE)/sjt_tile.gds

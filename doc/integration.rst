@@ -1,70 +1,332 @@
 .. ==========================================================================
-.. integration.rst : notes for chip integration of the tile
+.. integration.rst : chip integration datasheet of the tile
 .. ==========================================================================
 
-===========================
-kailua-sjt integration notes
-===========================
-
-1. Hand-off views
-=================
-
-The tile is delivered as a hard block for each revision, with the following views built from its routed database by ``make handoff`` into ``build/handoff``.
-None of them is committed.
-
-==================  ===============================  ===========================================
-View                File                             Use
-==================  ===============================  ===========================================
-layout              ``sjt_tile.gds``                 stream-out with the lanes and SRAMs merged
-abstract            ``sjt_tile.lef``                 placement and routing at the chip level
-timing              ``sjt_tile_slow.lib``,           one Liberty view per corner, each written
-                    ``sjt_tile_fast.lib``,           in a session of its own
-                    ``sjt_tile_typical.lib``
-netlist             ``sjt_tile.v``                   routed netlist, lanes as instances
-parasitics          ``sjt_tile.spef``,               extracted once, since the kit has one set
-                    ``sjt_lane.spef``                of rules; the lane's SPEF is read by path
-constraints         ``func.sdc``, ``shift.sdc``,     the two timing modes of each level;
-                    ``func_mode.sdc``                the tile's functional mode reads
-                                                     ``func_mode.sdc`` after ``func.sdc``
-==================  ===============================  ===========================================
-
-Both revisions have one outline, one pin placement and one macro placement, so the final revision drops into the base revision's slot.
-
-2. Placement at the chip level
-==============================
-
-Stream ingress pins are on the west edge and egress pins on the east edge, each at the mouth of its channel.
-AHB-Lite, clock and reset pins are on the south edge within the spine, and scan pins on the north edge.
-Signals route on M1 to M7 inside the tile. M8 and M9 carry the tile's power straps, and the chip grid joins them on M9.
-The static IR-drop limit of 3% per rail leaves 2.5% to the path from the bumps to the lane pins and 0.5% to the lanes' own grids, so the chip grid must feed each bump at several points along the straps under its pad.
-
-3. Clocks and timing
-====================
-
-``clk`` is specified at 1.1 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
-The clock insertion delay from the ``clk`` pin to every flop and SRAM is at most 590 ps, with at most 100 ps of skew, so the tile balances with its neighbours and the stream fabric.
-Stream inputs carry 360 ps of input delay and stream outputs 410 ps of output delay against ``clk``. AHB-Lite inputs carry 1.1 ns and outputs 1.2 ns against ``hclk``.
-The chip's stream fabric must meet those budgets, and every input is driven by the equivalent of ``BUFx4_ASAP7_75t_R``.
-
-4. Resets and bring-up
+======================
+kailua-sjt integration
 ======================
 
-``rst_n`` may be asserted and released asynchronously. ``hresetn`` must be released on an ``hclk`` edge, as AMBA systems do.
-A core reset alone aborts the running operation and drops every credit.
-After it, software stops the downstream partner's stream, re-arms the upstream senders, waits until the links are quiet, writes ``CONTROL.START`` and only then starts the downstream partner.
-A fabric reset alone returns the registers to their reset values while the core finishes its operation.
+1. Design and hand-off views
+============================
+
+``sjt_tile`` is a hard block in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C).
+It holds four copies of the hardened lane ``sjt_lane`` and two window SRAMs.
+Both revisions share one outline, one pin placement and one macro placement, so the final revision takes the base revision's place on the chip unchanged.
+The following table gives the two levels.
+
+============  ===================  =====  =============  ===========  ==================
+Level         Die (um)             Pins   Signal layers  Supply pins  Last routed layout
+============  ===================  =====  =============  ===========  ==================
+``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           tile_route_4, base
+``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           lane_route_7, base
+============  ===================  =====  =============  ===========  ==================
+
+M8 and M9 carry power only. The pins of both revisions come from the committed lists ``flow/sjt_tile/frozen_pins.tcl`` (run tile_route_4) and ``flow/sjt_lane/frozen_pins.tcl`` (run lane_route_7).
+The final revision has no routed layout at either level yet.
+
+``make handoff`` empties ``build/handoff`` and writes the views of the base and then the final revision into ``build/handoff/REVISION/LEVEL``, from each level's routed database (``6_final``) in its build folder.
+The tile's Liberty views read the lane's hand-off views, so that the two levels agree.
+No view is committed.
+The following table lists one folder's files, with LEVEL standing for ``sjt_tile`` or ``sjt_lane`` and CORNER for ``slow``, ``typical`` or ``fast``.
+
+======================  ====================================================================
+File                    Contents
+======================  ====================================================================
+``LEVEL.gds``           layout with every cell and macro merged
+``LEVEL.lef``           abstract, occupied layers bloated
+``LEVEL_CORNER.lib``    Liberty timing model of one corner, written in a session of its own
+                        from the routed database and its SPEF, with propagated clocks, no
+                        derate and no source latency
+``LEVEL.v``             final netlist with the scan chains, lanes as instances in the tile
+``LEVEL.spef``          parasitics extracted by OpenRCX
+``LEVEL_func.sdc``      functional mode
+``LEVEL_shift.sdc``     scan shift mode
+``LEVEL_views.sdc``     functional constraints without ``set_driving_cell``, as the Liberty
+                        views read them
+``MANIFEST.txt``        every file with its contents, its source and the build that made it
+======================  ====================================================================
+
+One SPEF is written a level. The kit has a single extraction deck, so the three corners read the same parasitics, and the manifest says so.
+The functional constraints of each level are its ``func.sdc`` followed by ``func_mode.sdc``, which holds ``scan_en`` at 0 as sign-off does.
+The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_en`` is free in them and its arcs are in the views.
+The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
+
+The target in this form has not been run yet. An earlier form wrote the base revision's views of both levels on the layout of run tile_route_3.
+Run now, it would write the base revision and then stop at the final revision, which has no routed database.
+Note that the tile layout of run tile_route_4 holds the lane of run lane_route_6 and the earlier top grid (Section 4). A tile layout with the lane of run lane_route_7 is still to be built.
+
+2. Ports
+========
+
+Every tile input is registered on entry and every output comes from a register.
+Input and output delays count from the mean arrival of the port's clock at the tile's own registers.
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output with a 10 fF load, and the minimum delay is 0 at every port.
+The following table gives the ports by interface with the delay outside the tile in functional mode.
+
+======================  ====  =====  =====  ==========  =======  ==============================================
+Interface               Dir   Clock  Edge   Outside     Period   Ports
+======================  ====  =====  =====  ==========  =======  ==============================================
+stream ingress          in    clk    west   360 ps      39.6%    ``ing_valid``, ``ing_keep[1:0]``, ``ing_last``,
+                                                                 ``ing_sid[6:0]``, ``ing_data[127:0]``
+ingress instructions    out   clk    west   410 ps      45.1%    ``ing_ins_valid``, ``ing_ins_op[2:0]``,
+                                                                 ``ing_ins_sid[6:0]``, ``ing_ins_param[15:0]``
+stream egress           out   clk    east   410 ps      45.1%    ``egr_valid``, ``egr_keep[1:0]``, ``egr_last``,
+                                                                 ``egr_sid[6:0]``, ``egr_chan[7:0]``,
+                                                                 ``egr_data[127:0]``
+egress instructions     in    clk    east   360 ps      39.6%    ``egr_ins_valid``, ``egr_ins_op[2:0]``,
+                                                                 ``egr_ins_sid[6:0]``, ``egr_ins_param[15:0]``
+AHB-Lite inputs         in    hclk   south  1,100 ps    44%      ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+                                                                 ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+                                                                 ``hready``
+AHB-Lite outputs        out   hclk   south  1,200 ps    48%      ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+fabric reset            in    hclk   south  1,100 ps    44%      ``hresetn``
+core reset              in    clk    south  181.8 ps    20%      ``rst_n``
+clocks                  in    none   south  none        none     ``clk`` (middle of the edge), ``hclk``
+scan data on clk        both  clk    north  181.8 ps    20%      ``scan_in``, ``scan_out``, every bit but 5
+scan data on hclk       both  hclk   north  500 ps      20%      ``scan_in[5]``, ``scan_out[5]``
+scan enable             in    none   north  held at 0   none     ``scan_en``
+======================  ====  =====  =====  ==========  =======  ==============================================
+
+The credits travel on the instruction channels. The tile grants credits to its senders with request instructions on ``ing_ins`` and takes its output credits from requests on ``egr_ins`` (interface, Section 3.2).
+A freed run slot's request leaves ``ing_ins`` within 8 cycles when that channel is idle, and every bench run measured 5.
+A sender must answer a request within 7 cycles, or a single run cannot feed the merge at one record per cycle (specification, Section 4.3).
+``rst_n`` is asynchronous, and its budget only bounds the wire to the reset synchronizer.
+In scan shift every port has 20% of the 10 ns period outside against its own clock, and ``scan_en`` is timed against both clocks.
+
+The lane's views are handed off too. Its ports all face the spine and are timed against ``clk``.
+The following table gives them by interface with their budgets in functional mode.
+
+====================  ====  ===================  ==========================================================
+Interface             Dir   Outside              Ports
+====================  ====  ===================  ==========================================================
+configuration         in    85%, hold 5%         ``cfg_start``, ``cfg_mode[1:0]``, ``cfg_run_en[15:0]``
+stream input          in    85%, hold 5%         ``in_valid``, ``in_keep[1:0]``, ``in_last``, ``in_run[3:0]``,
+                                                 ``in_data[127:0]``
+input ready           out   75%                  ``in_ready``
+credit return         out   75%                  ``crd_valid``, ``crd_run[3:0]``, ``crd_count[1:0]``
+merge output          out   75%                  ``mrg_valid``, ``mrg_last``, ``mrg_data[63:0]``
+partition output      out   75%                  ``prt_valid``, ``prt_keep[1:0]``, ``prt_last``,
+                                                 ``prt_bucket[5:0]``, ``prt_data[127:0]``
+output ready          in    85%, hold 5%         ``mrg_ready``, ``prt_ready``
+status                out   75%                  ``sts_busy``, ``sts_built``
+join filter           in    85%, hold 5%         ``flt_mode[1:0]``
+join filter           out   75%                  ``flt_drop[1:0]``
+reset                 in    85%, hold 5%         ``rst_n``, the top's synchronized core reset
+clock                 in    none                 ``clk``
+scan                  both  20%                  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+====================  ====  ===================  ==========================================================
+
+A lane input is thus registered within 15% of the period (136 ps), and it must not change until 5% of the period (45 ps) after the lanes' mean register arrival, which the top holds.
+A lane output comes from a register within 25% of the period (227 ps).
+In shift every lane port has 20% of the shift period, and data inputs keep their 45 ps of hold.
+
+3. Clocks
+=========
+
+The clock pin ``clk`` is at the middle of the south edge. A trunk runs up the spine and splits into four equal branches to the lanes' clock pins, and the top's registers and window SRAMs are balanced to the lanes' mean register arrival.
+The following table gives the clocks.
+
+=========  ===============  ============  ======================================================
+Clock      Func period      Shift period  Domain
+=========  ===============  ============  ======================================================
+``clk``    909 ps, 1.1 GHz  10 ns         stream units of the top and the four lanes
+``hclk``   2.5 ns, 400 MHz  10 ns         AHB-Lite register file (234 registers, scan chain 5)
+=========  ===============  ============  ======================================================
+
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation and 10% on the SRAM macros.
+
+Neighbouring tiles and the stream fabric balance to the insertion delay of ``clk`` below.
+It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tile of run tile_route_4 with the lane of run lane_route_6, flat from the ``clk`` pin to every register and SRAM clock pin.
+The following table gives the figures.
+
+=======================  ======  =========  =========  ======================
+Figure                   Limit   SS         FF         Final revision
+=======================  ======  =========  =========  ======================
+insertion delay, latest  590 ps  491.3 ps   330.5 ps   not yet measured
+skew                     100 ps  74.0 ps    58.7 ps    not yet measured
+=======================  ======  =========  =========  ======================
+
+The figures are late arrivals with the 5% derate, so they read up to 5% high. They rest on typical-only SRAM views and are estimates.
+The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 309.3 ps in the views of run lane_route_6.
+The insertion delay of ``hclk`` is not measured, because the script leaves its register clock pins out.
+
+No signal crosses between the clocks except those in the following table.
+
+==================================  ==============  ==============================================
+Signal                              Direction       Scheme
+==================================  ==============  ==============================================
+``rst_n``                           pin to clk      two-flop reset synchronizer
+register request                    hclk to clk     two-flop synchronizer
+acknowledge, core-in-reset flag     clk to hclk     two-flop synchronizers
+address, start flag, configuration  hclk to clk     held by request registers that only the next
+                                                    request loads and ``hresetn`` does not reset
+read data                           clk to hclk     held while the synchronized acknowledge is high
+==================================  ==============  ==============================================
+
+Each direction is bounded to one ``clk`` period (10 ns in shift) with clock latency ignored, and has no hold check.
+Sign-off's crossing check passes on the routed tile in run tile_signoff_2.
+
+4. Supplies
+===========
+
+The tile's VDD and VSS pins are its M9 straps, 2.0 um wide at 8.64 um, so the rails alternate every 4.32 um. M8 has the same straps.
+Each rail has a square array of 16 um bumps at a 43.2 um pitch, and the VSS array is offset from the VDD array by half a pitch in both directions.
+Each bump stands midway between two M9 straps of its own rail and must feed both at five points 4 um apart, rather than at one point, because the top's share of the drop assumes it.
+This gives 56 VDD bumps with 560 feed points and 42 VSS bumps with 420.
+``flow/sjt_tile/bumps.tcl`` takes the points from the grid and writes them into both sign-off configurations of the tile, where their coordinates are listed.
+The lanes bring each supply out on 25 M6 straps, and the top's M7 straps join them through 325 V6 arrays a lane and rail.
+
+The static drop limit is 3% per rail, shared between the levels because their drops add.
+The following table gives each level's share and what was measured.
+
+================================  =====  ================  ================  ==============
+Level                             Share  VDD               VSS               Run
+================================  =====  ================  ================  ==============
+lane, own grid                    0.5%   0.35%             0.38%             lane_signoff_4
+top, bumps to lane pins           2.5%   1.40%             1.67%             tile_ir_1
+top, grid of run tile_route_4     2.5%   3.49%             3.42%             tile_signoff_3
+final revision, both levels       same   not yet measured  not yet measured  none
+================================  =====  ================  ================  ==============
+
+The grid above is the one that the current scripts build (specification, Section 10).
+Run tile_ir_1 is sign-off's drop check on run tile_route_4's routed database with that grid rebuilt, so the figure waits for a tile layout built with it.
+Its worst lane node drops 1.35% on VDD and 1.65% on VSS, and with the lane's own drop of run lane_signoff_4 a lane's cells see 1.70% and 2.03%.
+The layout of run tile_route_4 still carries the earlier grid, M8 and M9 straps of 1.6 um at 21.6 um with one strap of a rail under each bump.
+
+Sign-off gives 192.8 mW for the tile with its lanes (run tile_signoff_3) and 42.7 mW for one lane (run lane_signoff_4), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
 
 5. Scan
 =======
 
-The tile has 38 scan chains: 6 at the top on ``scan_in[5:0]`` and ``scan_out[5:0]``, and 8 in lane n on bits 6 + 8n to 13 + 8n.
-No chain mixes ``clk`` and ``hclk``. ``scan_en`` shifts every chain at 100 MHz.
-``scan_en`` must stay low throughout functional operation and change only while both clocks run at the shift rate: the tile's functional mode is signed off with it held low, and its own paths into the scan flops and clock gates are timed in neither mode.
-The chains invert, because the kit's scan flop has only an inverted output. The tester takes each chain's length and inversion from the scan report of the build.
+The tile has full scan over 38 chains, and no chain mixes ``clk`` and ``hclk``.
+The following table gives the chains and their lengths.
 
-6. Revisions
+==============  =========  =====  ===============================  ===============  ============
+Chains          Level      Clock  Ports                            Flops a chain    Run
+==============  =========  =====  ===============================  ===============  ============
+0 to 4          top        clk    ``scan_in[4:0]``,                2,014 or 2,015   tile_route_4
+                                  ``scan_out[4:0]``
+5               top        hclk   ``scan_in[5]``, ``scan_out[5]``  234              tile_route_4
+6+8n to 13+8n   lane n     clk    ``scan_in[13+8n:6+8n]``,         1,013 or 1,014   lane_route_6
+                                  ``scan_out[13+8n:6+8n]``
+==============  =========  =====  ===============================  ===============  ============
+
+Inside a lane the chains are on its own ``scan_in[7:0]`` and ``scan_out[7:0]``, and the tile holds 42,730 scan flops in all.
+No lock-up latch is inserted, since every chain stays on one clock.
+The flops under one clock gate are stitched one after another, and hold on the hops between gates is repaired with buffers.
+Each chain ends on an ungated flop that reset sets, so every ``scan_out`` is known once both resets have acted.
+The kit's scan flop has an inverted output only, so a chain may invert. The tester takes each chain's length and inversion from the scan shift check (``make scan-check``, ``flow/scan_shift.py``), which traces every chain through buffers and inverters.
+
+``scan_en`` shifts every chain with both clocks at 100 MHz. It must stay low throughout functional operation and change only while both clocks run at the shift rate.
+In shift it has 20% of the shift period (2 ns) outside and reaches every scan flop's scan enable, every clock gate's test enable and every lane's ``scan_en`` pin.
+The following table gives its timing in shift, on the tile of run tile_route_4 (run scan_en_tile_1) and the lane of run lane_route_6 (run scan_en_lane_1).
+
+==================  ==========  ==========
+Figure              Lane        Tile
+==================  ==========  ==========
+endpoints           8,176       10,511
+worst setup, SS     7.332 ns    6.694 ns
+worst hold, SS      36.5 ps     14.7 ps
+worst hold, FF      16.5 ps     3.9 ps
+==================  ==========  ==========
+
+6. Resets and start
+===================
+
+The following table gives the two resets.
+
+=============  =================  ================================  ==================================================
+Reset          Asserted           Released                          Effect
+=============  =================  ================================  ==================================================
+``rst_n``      asynchronously     asynchronously, synchronized by   aborts the operation and clears every stream unit,
+                                  two flops, after at least two     credit count, run buffer pointer, segment table and
+                                  ``clk`` cycles low                the filters' built flags, keeping the configuration
+``hresetn``    on an ``hclk``     on an ``hclk`` edge               returns every ``hclk`` register to its reset
+               edge                                                 value, while the core finishes its operation
+=============  =================  ================================  ==================================================
+
+Both resets act on clock edges, so each clock must run while its reset is low.
+While the core is in reset, and after it until software writes ``CONTROL.START``, the tile grants no credit, sends no beat or instruction, and drops every ingress beat and egress instruction without flagging an error. Credits that the partners held are lost.
+An AHB-Lite access to a core-side register during a core reset gets an ERROR response, and the first one after it completes normally.
+After a fabric reset an address phase in the first ``hclk`` cycle is captured, and no core-side access starts within four ``hclk`` cycles.
+A start pending at a fabric reset runs whole or not at all, and ``STATUS.BUSY`` tells which.
+
+Software starts every operation in this order, which the design review fixed (DR-13):
+
+#. Write the configuration registers.
+#. Arm the upstream senders of the input streams.
+#. Write ``CONTROL.START``. The write completes only once the core has taken the start, or has ignored it because ``STATUS.BUSY`` was 1.
+#. Read ``STATUS.BUSY`` back as 1. It reads 0 only for an operation whose output has no record.
+#. Only then let the downstream partner send its first request.
+
+A request sent before the start is taken is dropped, and the operation then waits for output credits that never come.
+After a core reset alone, software stops the downstream partner's stream, waits until the links are quiet and then starts in this order.
+
+7. Revisions
 ============
 
-The base revision reads 0x534A5400 in ``ID`` and the final revision 0x534A5401.
-In the base revision the lanes' ``flt_mode`` inputs are unused, ``flt_drop`` is 0, and ``DROP_COUNT`` reads 0.
-Software uses the filter only when ``ID`` bit 0 is set.
+The final revision adds a 256-bit join filter to every lane (define ``SJT_JOIN_FILTER``).
+Its lane ports and its register are present in both revisions, so the tile's ports, outline, pins and macro positions do not change.
+The following table gives what differs.
+
+=========================  ==============================  ==================================================
+Item                       Base revision                   Final revision
+=========================  ==============================  ==================================================
+``ID`` (0x000)             0x534A5400                      0x534A5401, bit 0 set for the filter
+``OPERATION`` bits 3:2     stored, ignored by the lanes    filter mode (0 off, 1 build, 2 probe), passed to
+                                                           the lanes in partition mode only
+``STATUS`` bits 7:4        0                               built flags of lanes 3 to 0
+``DROP_COUNT`` (0x02C)     0                               rows dropped by the four filters since the last
+                                                           start, saturating at 0xFFFFFFFF
+lane ``flt_mode[1:0]``     not read                        filter mode
+lane ``flt_drop[1:0]``     tied to 0                       rows dropped in the cycle (0, 1 or 2), registered
+lane ``sts_built``         tied to 0                       built flag, registered
+lane cells, synthesized    43,429 (run lane_route_6)       45,375 (run lane_gp_6)
+top cells, synthesized     35,352 (run tile_route_4)       35,291 (run tile_synth_final_1)
+=========================  ==============================  ==================================================
+
+Software uses the filter only when ``ID`` bit 0 is set, in a partition operation, as follows:
+
+#. Build. Write ``OPERATION`` as 0x6 (partition, build) with the build-side stream in ``IN_STREAM``, and start as in Section 6. The start clears every lane's filter and built flag, each build-side key sets the filter bit that bits 15:8 of its hash select, and the input's ``last`` sets the flags.
+#. Probe. Once ``STATUS`` bits 7:4 are all set, write ``OPERATION`` as 0xA (partition, probe) with the probe-side stream and start again. A row whose filter bit is clear is dropped before its bank write and counted in ``DROP_COUNT``.
+#. Read ``DROP_COUNT`` after the operation. The next start clears it.
+
+While a lane's built flag is clear, probe mode drops nothing, so a core reset between build and probe never drops a build-side key (DR-7).
+
+8. Checks
+=========
+
+The views rest on the runs in the following table. There is no silicon.
+
+=======================  ================================  ===============================================
+Check                    Lane, base revision               Tile, base revision
+=======================  ================================  ===============================================
+layout                   lane_route_7                      tile_route_4, with the lane of lane_route_6
+sign-off                 SIGNOFF PASS, 28 checks passed    SIGNOFF FAIL, 21 checks passed (tile_signoff_3)
+                         (lane_signoff_4)
+setup, worst             +7.4 ps                           -16.6 ps at 2 clock-gate enables (func, SS)
+hold, worst              +3.2 ps                           -21.9 ps at direct ``ing_data`` input registers
+                                                           (SS)
+port budgets             pass, port skew 18.1 ps           pass
+                         (func, SS)
+slew                     pass                              29 pins over 0.32 ns by at most 18 ps (FF)
+LVS                      pass                              pass
+DRC, sampled windows     40 of 196, no marker, and two     191 of 952, 4 M4 spacing markers inside lanes 1
+                         more draws passed                 and 3, in the lane layout of lane_route_6
+static drop              Section 4                         Section 4
+flat timing              not applicable                    setup -16.6 ps, hold -15.8 ps (SS) and -2.7 ps
+                                                           (FF), ``make targets``, lane of lane_route_6
+clock insertion, skew    not applicable                    met, Section 3
+scan shift               8 chains, 0 of 48 bits wrong      38 chains, 0 of 48 bits wrong, on the layout of
+                         (lane_route_7)                    tile_route_3 with lane_route_6
+four-state reset         814 cycles, 0 unknown             899 ``clk`` and 327 ``hclk`` cycles, 0 unknown,
+                         (lane_route_7)                    on the same layout
+``scan_en`` in shift     scan_en_lane_1, Section 5         scan_en_tile_1, Section 5
+=======================  ================================  ===============================================
+
+The tile's open items are listed in ``signoff/pending``, and they wait for a tile layout with the rebuilt lane. Run tile_route_5 carries the fixes and was judged at global route only, since its detailed routing was not finished.
+The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (runs lane_signoff_4 and tile_signoff_2), and the router found no antenna violation after routing in run tile_route_4.
+Flat timing reads hold into the lanes a few ps worse than the lane's Liberty view does (-2.7 ps at FF into lane 1's input registers, 16 endpoints, run tile_route_4). The tile's own Liberty views have not been compared with flat timing.
+
+The final revision has passed the bench (bench run filter) but has no routed layout.
+Its sign-off, flat timing, clock figures, static drop, the scan shift and four-state checks on its netlists, its views and the DEF comparison with the base revision (``make def-compare``) have not been run.

@@ -55,8 +55,10 @@ sdc  = ["flow/sjt_lane/shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Functional inputs are registered within 15% of the period and outputs come
-# from a register within 25%; scan ports and every port in shift keep 20%
+# Functional inputs are registered within 15% of the period and change no
+# earlier than 5% after the mean arrival, and outputs come from a register
+# within 25%; scan ports and every port in shift keep 20%. Data inputs keep
+# their 45 ps of hold in shift, which is 0.45% of its period.
 
 [[timing.port]]
 name       = ["scan_*"]
@@ -67,11 +69,17 @@ output_pct = [0, 20]
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
-input_pct  = [0, 85]
+input_pct  = [5, 85]
 output_pct = [0, 75]
 
 [[timing.port]]
 name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.45, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name       = ["scan_*"]
 modes      = ["shift"]
 input_pct  = [0, 20]
 output_pct = [0, 20]
@@ -90,3 +98,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into chains after global placement"
+
+# ---------------------------------------------------------------------------
+# Unused ports
+# ---------------------------------------------------------------------------
+# A lane port carries 16 run enables because the run field is four bits
+# wide, and a lane merges runs 0 to 11 only (specification, Section 4.1
+# Merge width).
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_run_en[12]", "cfg_run_en[13]", "cfg_run_en[14]", "cfg_run_en[15]"]
+reason = "runs 12 to 15 of a lane are unused: a lane merges twelve runs, and the port is 16 bits wide to match the four-bit run field"
