@@ -405,3 +405,23 @@ scan-check:
 .PHONY: mutant-proof
 mutant-proof:
 	tests/formal/run.sh
+
+# ===========================================================================
+# Routed tile on a later lane abstract
+# ===========================================================================
+# A tile routed on one build of the lane is read again from its DEF against
+# a later build's abstract of the same size and pins, so that its database
+# holds the abstract it is signed off with
+ABSTRACT_REVISION ?= base
+ABSTRACT_DB        = $(TILE_RESULTS)/$(ABSTRACT_REVISION)/6_final
+ABSTRACT_CONFIG    = $(if $(filter final,$(ABSTRACT_REVISION)),final.mk,config.mk)
+
+.PHONY: tile-lane-abstract
+tile-lane-abstract:
+	$(ORFS) $(TILE_ARGS) DESIGN_CONFIG=$(ROOT)/flow/sjt_tile/$(ABSTRACT_CONFIG) \
+	    SJT_LANE_VIEWS=$(TILE_LANE_VIEWS)/$(ABSTRACT_REVISION) run \
+	    RUN_SCRIPT=$(ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract \
+	    ABSTRACT_ODB=$(ABSTRACT_DB).odb ABSTRACT_DEF=$(ABSTRACT_DB).def \
+	    ABSTRACT_LEF=$(TILE_LANE_VIEWS)/$(ABSTRACT_REVISION)/sjt_lane.lef \
+	    ABSTRACT_OUT=$(ABSTRACT_DB).next.odb ABSTRACT_WORK=$(TILE_BUILD)/lane_abstract
+	mv $(ABSTRACT_DB).next.odb $(ABSTRACT_DB).odb

@@ -303,13 +303,96 @@ if {![info exists slew_margin] || ![string is double -strict $slew_margin]} {
     utl::error FLW 975 "SLEW_MARGIN is not set for the ECO round"
 }
 
+# Clock slew: sign-off limits clock pins' slew at the typical corner, which
+# this round does not load. The slow corner's limit is derived from it by
+# the slew ratio between the corners (SJT_CLOCK_SLEW_SLOW_PS). A clock net
+# with a sink over it gets a stronger driver of the same threshold voltage;
+# a window SRAM's clock pin on a register leaf put one leaf 5.7 ps over at
+# the typical corner in run tile_signoff_4.
+set environ [open /proc/[pid]/environ rb]
+foreach entry [split [read $environ] \0] {
+    regexp {^SJT_CLOCK_SLEW_SLOW_PS=(.*)$} $entry -> clock_slew_limit
+}
+close $environ
+if {[info exists ::env(SJT_CLOCK_SLEW_SLOW_PS)]} {
+    set clock_slew_limit $::env(SJT_CLOCK_SLEW_SLOW_PS)
+}
+if {![info exists clock_slew_limit] || ![string is double -strict $clock_slew_limit]} {
+    utl::error FLW 977 "SJT_CLOCK_SLEW_SLOW_PS is not set for the ECO round"
+}
+
+proc sjt_clock_slew_over {limit} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            dict set over [[$driver getInst] getName] $worst
+        }
+    }
+    return $over
+}
+
+set ::sjt_clock_buffers {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc sjt_clock_upsize {over} {
+    set clock_buffers $::sjt_clock_buffers
+    set db [ord::get_db]
+    set upsized 0
+    dict for {name worst} $over {
+        set inst [[ord::get_db_block] findInst $name]
+        if {![regexp {^(BUF[^_]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavour]} {
+            utl::warn FLW 978 "clock driver $name ([[$inst getMaster] getName]) is no buffer, slew [format %.1f $worst] ps"
+            continue
+        }
+        set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $size] + 1}]]
+        if {$next eq "" || [lsearch -exact $clock_buffers $size] < 0} {
+            utl::warn FLW 979 "clock driver $name is [[$inst getMaster] getName] already, slew [format %.1f $worst] ps"
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster ${next}${flavour}]
+        $inst setDoNotTouch $held
+        utl::info FLW 990 "clock driver $name to ${next}${flavour}, worst sink slew [format %.1f $worst] ps"
+        incr upsized
+    }
+    return $upsized
+}
+
+set clock_slew_over [sjt_clock_slew_over $clock_slew_limit]
+puts $figures [format "%-28s %.1f" clock_slew_limit_slow_ps $clock_slew_limit]
+puts $figures [format "%-28s %d" clock_nets_over_before [dict size $clock_slew_over]]
+
 set rerouted 0
-if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
+if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_slew_over]} {
     set rerouted 1
     set_dont_use $::env(DONT_USE_CELLS)
     set wiring_start [sjt_wiring]
     global_route -start_incremental -allow_congestion
     sjt_functional 0
+    set clock_upsized 0
+    for {set round 0} {$round < 3 && [dict size $clock_slew_over]} {incr round} {
+        incr clock_upsized [sjt_clock_upsize $clock_slew_over]
+        set clock_slew_over [sjt_clock_slew_over $clock_slew_limit]
+    }
+    puts $figures [format "%-28s %d" clock_drivers_upsized $clock_upsized]
+    puts $figures [format "%-28s %d" clock_nets_over_after [dict size $clock_slew_over]]
     if {$slew_after_swaps > 0} {
         repair_design -slew_margin $slew_margin -verbose
         puts $figures [format "%-28s %d" slew_violations_after_repair [sta::max_slew_violation_count]]
@@ -451,12 +534,71 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
         }
     }
 
+    # The router does not check corner spacing against held wires (a new
+    # hold net stood 18 nm from a held scan_en net on M3 in run
+    # tile_signoff_4), so its checker reads the changed nets' area after
+    # each pass. A changed net in a marker is routed again with the other
+    # nets of its markers visible, for up to three passes.
+    proc sjt_eco_markers {changed report} {
+        set block [ord::get_db_block]
+        set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+        set x1 {}
+        dict for {name net} $changed {
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                if {$x1 eq {}} {
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                }
+                set x1 [expr {min($x1, [$box xMin])}]
+                set y1 [expr {min($y1, [$box yMin])}]
+                set x2 [expr {max($x2, [$box xMax])}]
+                set y2 [expr {max($y2, [$box yMax])}]
+            }
+        }
+        set markers {}
+        if {$x1 eq {}} {
+            return $markers
+        }
+        set die [$block getDieArea]
+        drt::check_drc -output_file $report -box [list [expr {max([$die xMin], $x1 - $margin)}] \
+            [expr {max([$die yMin], $y1 - $margin)}] [expr {min([$die xMax], $x2 + $margin)}] \
+            [expr {min([$die yMax], $y2 + $margin)}]]
+        set handle [open $report r]
+        set type {}
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^violation type: (.*)$} $line -> type]} {
+                continue
+            }
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                set nets [regexp -all -inline {net:(\S+)} $sources]
+                set names {}
+                foreach {match name} $nets {
+                    lappend names $name
+                }
+                foreach name $names {
+                    if {[dict exists $changed $name]} {
+                        lappend markers [list $type $names]
+                        break
+                    }
+                }
+            }
+        }
+        close $handle
+        return $markers
+    }
+
+    set extra_visible {}
+    set routed_nets $changed
+    set markers {}
+    for {set pass 1} {1} {incr pass} {
     write_def $::sjt_eco_def
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set path_itr [odb::dbWirePathItr]
     set hidden {}
-    set neighbours {}
+    if {$pass == 1} {
+        set neighbours {}
+    }
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
@@ -485,8 +627,10 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
                 }
             }
         }
-        if {$visible} {
-            dict set neighbours [$net getName] [sjt_geometry $net]
+        if {$visible || [dict exists $extra_visible [$net getName]]} {
+            if {![dict exists $neighbours [$net getName]]} {
+                dict set neighbours [$net getName] [sjt_geometry $net]
+            }
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
@@ -591,8 +735,30 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
     if {$failed} {
         error $message
     }
-    set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
     set violations [detailed_route_num_drvs]
+
+    set markers [sjt_eco_markers $routed_nets $::env(REPORTS_DIR)/5_3_eco_check_$pass.rpt]
+    utl::info FLW 976 "ECO route pass $pass: [dict size $routed_nets] nets routed,\
+        $violations violations, [llength $markers] checker markers on them"
+    if {![llength $markers] || $pass == 3} {
+        break
+    }
+    set routed_nets {}
+    foreach marker $markers {
+        foreach name [lindex $marker 1] {
+            set net [$block findNet $name]
+            if {[dict exists $changed $name]} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set routed_nets $name $net
+            } else {
+                dict set extra_visible $name 1
+            }
+        }
+    }
+    }
+    set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
     # Hidden nets must come back with their own wires, and no net that had
     # a wire may be left without one
@@ -619,13 +785,16 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0} {
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
     puts $figures [format "%-28s %d" neighbour_nets_rewired $rewired]
     puts $figures [format "%-28s %d" router_violations $violations]
+    puts $figures [format "%-28s %d" route_passes $pass]
+    puts $figures [format "%-28s %d" checker_markers_left [llength $markers]]
     puts $figures [format "%-28s %d" antenna_violations $antennas]
     puts $figures [format "%-28s %.0f" route_wall_s $route_seconds]
     utl::info FLW 968 "ECO route: [dict size $changed] nets routed again, $rewired of\
         [dict size $neighbours] visible neighbours rewired, [dict size $hidden] nets held,\
         $violations violations, $antennas antenna violations, [format %.0f $route_seconds] s"
-    if {$violations || $antennas} {
-        utl::error FLW 969 "the ECO route left $violations violations and $antennas antenna violations"
+    if {$violations || $antennas || [llength $markers]} {
+        utl::error FLW 969 "the ECO route left $violations violations, $antennas antenna violations\
+            and [llength $markers] checker markers"
     }
 }
 

@@ -96,6 +96,10 @@ export HOLD_SLACK_MARGIN      = 10
 # pins in merge node 3 up to 0.383 ns on the routed lane (run lane_signoff_1)
 # against Liberty's 0.32 ns
 export SLEW_MARGIN            = 20
+# Sign-off holds clock pins to 60 ps at the typical corner. The slow corner
+# gave 1.165 times the typical slew on the worst leaf of run tile_signoff_4
+# (75.7 against 65.0 ps), so the ECO round holds 66 ps there.
+export SJT_CLOCK_SLEW_SLOW_PS = 66
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_FLOW)/scripts/post_cts.tcl

@@ -120,6 +120,10 @@ export HOLD_SLACK_MARGIN      = 10
 # Slew repaired with a fifth in hand, since placement parasitics left the
 # routed lane up to 0.383 ns against Liberty's 0.32 ns (run lane_signoff_1)
 export SLEW_MARGIN            = 20
+# Sign-off holds clock pins to 60 ps at the typical corner. The slow corner
+# gave 1.165 times the typical slew on the worst leaf of run tile_signoff_4
+# (75.7 against 65.0 ps), so the ECO round holds 66 ps there.
+export SJT_CLOCK_SLEW_SLOW_PS = 66
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_TILE)/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_TILE)/post_cts.tcl
