@@ -303,11 +303,12 @@ if {![info exists slew_margin] || ![string is double -strict $slew_margin]} {
     utl::error FLW 975 "SLEW_MARGIN is not set for the ECO round"
 }
 
-# Clock slew: sign-off limits clock pins' slew at the typical corner, which
-# this round does not load. The slow corner's limit is derived from it by
-# the slew ratio between the corners (SJT_CLOCK_SLEW_SLOW_PS). A clock net
-# with a sink over it gets a stronger driver of the same threshold voltage;
-# a window SRAM's clock pin on a register leaf put one leaf 5.7 ps over at
+# Clock slew: sign-off limits the slew at the tree's sinks (registers, clock
+# gates, SRAMs and lanes, not the tree's own buffers) at the typical corner,
+# which this round does not load. The slow corner's limit is derived from it
+# by the slew ratio between the corners (SJT_CLOCK_SLEW_SLOW_PS). A clock net
+# with a sink over it gets a stronger driver of the same threshold voltage.
+# A window SRAM's clock pin on a register leaf put one leaf 5.0 ps over at
 # the typical corner in run tile_signoff_4.
 set environ [open /proc/[pid]/environ rb]
 foreach entry [split [read $environ] \0] {
@@ -333,7 +334,8 @@ proc sjt_clock_slew_over {limit} {
         }
         set worst 0
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"
+                || [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
                 continue
             }
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
