@@ -137,11 +137,79 @@ The three full passes took 8 h 6 min of CPU against 23 h 30 min. The wall
 times ran beside the lane's sign-off, the CI trial and two helper runs,
 so they are longer than seven idle threads would give.
 
-4. Not run
-==========
+4. Detailed routing
+===================
 
-Detailed routing continues beyond its first pass; it cannot finish with
-the finish stage and sign-off inside this working session, so they are
-still to come. The drop figure of the new grid was measured by sign-off
-on run tile_route_4's routed database with the grid rebuilt (run
-tile_ir_1: 1.40% on VDD, 1.67% on VSS), not yet on this build.
+The router ended with 0 violations after 26 iterations, in 1 h 49 min of
+wall time and 9 h 53 min of CPU at seven threads. From iteration 6 on, one
+marker stayed for 19 iterations before it cleared::
+
+    iteration   0       1      2      3    4   5   6 to 25   26
+    markers     16,162  1,917  1,367  69   3   3   1         0
+    Total wire length = 470667 um.
+    Total number of vias = 469840.
+
+5. ECO round, first trial
+=========================
+
+The finish stage ran the ECO round of commit 234cab7 on the extracted
+database, with ``scan_en`` held low for setup and free for hold::
+
+    setup_slow_before_ps         -30.0
+    hold_slow_before_ps          -28.2
+    hold_fast_before_ps          -37.6
+    setup_swaps                  244
+    slew_violations_after_repair 0
+    hold_buffers                 608
+    nets_rerouted                1070
+    neighbour_nets_rewired       45
+    router_violations            0
+    route_wall_s                 2509
+    setup_slow_after_ps          2.0
+    hold_slow_after_ps           5.1
+    hold_fast_after_ps           4.5
+
+Setup, hold (the flow's 10 ps margin included) and slew were met, and the
+whole finish stage took 52 min. Its sign-off (run tile_signoff_4, below)
+found the three faults that the next trial fixes.
+
+6. Sign-off run tile_signoff_4
+==============================
+
+``signoff run signoff/sjt_tile.toml -j 7 --record`` on the first trial's
+layout, with the lane of run lane_route_7 (views and GDS), gave SIGNOFF FAIL
+with 22 groups passed in 1 h 26 min. Setup (+2.0 ps), hold (+8.7 ps), slew,
+the static drop and DRC passed, so their pending rows were removed::
+
+    fail pending/setup/func/SS: nothing fails under the pending row
+    fail pending/hold/*: nothing fails under the pending row
+    fail pending/slew/*: nothing fails under the pending row
+    fail pending/drop/*: nothing fails under the pending row
+    fail pending/rule/M4.S.2: nothing fails under the pending row
+
+The drop is 1.35% on VDD and 1.65% on VSS against the top's 2.5%, so with
+the lane's 0.35% and 0.38% (run lane_signoff_4) both rails stay within 3%.
+DRC drew 191 of 952 windows and found no marker of the M4.S.2 pattern in
+the lanes of run lane_route_7. Three items failed:
+
+==========================  ==========================================  ===================================
+Item                        Cause                                       Fix
+==========================  ==========================================  ===================================
+routing, Corner_Spacing M3  a new hold net (net10419) 18 nm from a      the round runs the router's checker
+                            held ``scan_en`` net (net8503): the router  over the changed nets after each
+                            does not check corner spacing against the   pass and routes a net in a marker
+                            wires that the round holds                  again with the marker's nets visible
+clocks, slew at TT          65.02 ps against 60 ps at one register      a clock net with a sink over 66 ps
+                            on the leaf that also clocks a window       at the slow corner gets a stronger
+                            SRAM (75.7 ps at the slow corner)           driver (BUFx12f to BUFx24)
+macros, lef/sjt_lane        the tile was placed on lane_route_6's       ``make tile-lane-abstract`` reads
+                            abstract, whose obstructions start 48 nm    the routed tile again from its DEF
+                            higher than lane_route_7's                  against lane_route_7's abstract
+==========================  ==========================================  ===================================
+
+The 66 ps limit is 60 ps scaled by the ratio of the slow to the typical
+slew on that leaf (75.7 / 65.0 = 1.165). A timing session with the leaf's
+driver swapped read 69.6 ps (BUFx16f) and 65.8 ps (BUFx24) at the slow
+corner. A first try of the clock step also judged the inputs of the tree's
+own buffers, which sign-off does not limit, and upsized eight trunk
+buffers; it was stopped and the step now reads the tree's sinks only.

@@ -538,69 +538,50 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
 
     # The router does not check corner spacing against held wires (a new
     # hold net stood 18 nm from a held scan_en net on M3 in run
-    # tile_signoff_4), so its checker reads the changed nets' area after
-    # each pass. A changed net in a marker is routed again with the other
-    # nets of its markers visible, for up to three passes.
-    proc sjt_eco_markers {changed report} {
-        set block [ord::get_db_block]
-        set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-        set x1 {}
-        dict for {name net} $changed {
-            foreach iterm [$net getITerms] {
-                set box [[$iterm getInst] getBBox]
-                if {$x1 eq {}} {
-                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    # tile_signoff_4), so every net with a shape in a changed net's route
+    # guide, on the guide's layer, stays visible too. The router's own
+    # checker over the changed nets' area needed 31 GB on the tile.
+    set guide_tile [expr {2 * $micron}]
+    set guide_near {}
+    dict for {name net} $changed {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set layer [[$guide getLayer] getName]
+            set x1 [expr {[$box xMin] - $reach}]
+            set y1 [expr {[$box yMin] - $reach}]
+            set x2 [expr {[$box xMax] + $reach}]
+            set y2 [expr {[$box yMax] + $reach}]
+            for {set x [expr {$x1 / $guide_tile}]} {$x <= $x2 / $guide_tile} {incr x} {
+                for {set y [expr {$y1 / $guide_tile}]} {$y <= $y2 / $guide_tile} {incr y} {
+                    dict lappend guide_near $layer,$x,$y [list $x1 $y1 $x2 $y2]
                 }
-                set x1 [expr {min($x1, [$box xMin])}]
-                set y1 [expr {min($y1, [$box yMin])}]
-                set x2 [expr {max($x2, [$box xMax])}]
-                set y2 [expr {max($y2, [$box yMax])}]
             }
         }
-        set markers {}
-        if {$x1 eq {}} {
-            return $markers
-        }
-        set die [$block getDieArea]
-        drt::check_drc -output_file $report -box [list [expr {max([$die xMin], $x1 - $margin)}] \
-            [expr {max([$die yMin], $y1 - $margin)}] [expr {min([$die xMax], $x2 + $margin)}] \
-            [expr {min([$die yMax], $y2 + $margin)}]]
-        set handle [open $report r]
-        set type {}
-        while {[gets $handle line] >= 0} {
-            if {[regexp {^violation type: (.*)$} $line -> type]} {
-                continue
-            }
-            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-                set nets [regexp -all -inline {net:(\S+)} $sources]
-                set names {}
-                foreach {match name} $nets {
-                    lappend names $name
+    }
+
+    proc sjt_in_guide {guide_near tile layer x1 y1 x2 y2} {
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                if {![dict exists $guide_near $layer,$x,$y]} {
+                    continue
                 }
-                foreach name $names {
-                    if {[dict exists $changed $name]} {
-                        lappend markers [list $type $names]
-                        break
+                foreach box [dict get $guide_near $layer,$x,$y] {
+                    lassign $box bx1 by1 bx2 by2
+                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                        return 1
                     }
                 }
             }
         }
-        close $handle
-        return $markers
+        return 0
     }
 
-    set extra_visible {}
-    set routed_nets $changed
-    set markers {}
-    for {set pass 1} {1} {incr pass} {
     write_def $::sjt_eco_def
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set path_itr [odb::dbWirePathItr]
     set hidden {}
-    if {$pass == 1} {
-        set neighbours {}
-    }
+    set neighbours {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
@@ -622,6 +603,11 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
                 } else {
                     set level [[$shape getTechLayer] getRoutingLevel]
                     lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    if {[sjt_in_guide $guide_near $guide_tile [[$shape getTechLayer] getName] \
+                             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                        set visible 1
+                        break
+                    }
                 }
                 if {$level <= 2 && [sjt_near $near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
                     set visible 1
@@ -629,10 +615,8 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
                 }
             }
         }
-        if {$visible || [dict exists $extra_visible [$net getName]]} {
-            if {![dict exists $neighbours [$net getName]]} {
-                dict set neighbours [$net getName] [sjt_geometry $net]
-            }
+        if {$visible} {
+            dict set neighbours [$net getName] [sjt_geometry $net]
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
@@ -738,28 +722,6 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
         error $message
     }
     set violations [detailed_route_num_drvs]
-
-    set markers [sjt_eco_markers $routed_nets $::env(REPORTS_DIR)/5_3_eco_check_$pass.rpt]
-    utl::info FLW 976 "ECO route pass $pass: [dict size $routed_nets] nets routed,\
-        $violations violations, [llength $markers] checker markers on them"
-    if {![llength $markers] || $pass == 3} {
-        break
-    }
-    set routed_nets {}
-    foreach marker $markers {
-        foreach name [lindex $marker 1] {
-            set net [$block findNet $name]
-            if {[dict exists $changed $name]} {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                dict set routed_nets $name $net
-            } else {
-                dict set extra_visible $name 1
-            }
-        }
-    }
-    }
     set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
     # Hidden nets must come back with their own wires, and no net that had
@@ -787,16 +749,13 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
     puts $figures [format "%-28s %d" neighbour_nets_rewired $rewired]
     puts $figures [format "%-28s %d" router_violations $violations]
-    puts $figures [format "%-28s %d" route_passes $pass]
-    puts $figures [format "%-28s %d" checker_markers_left [llength $markers]]
     puts $figures [format "%-28s %d" antenna_violations $antennas]
     puts $figures [format "%-28s %.0f" route_wall_s $route_seconds]
     utl::info FLW 968 "ECO route: [dict size $changed] nets routed again, $rewired of\
         [dict size $neighbours] visible neighbours rewired, [dict size $hidden] nets held,\
         $violations violations, $antennas antenna violations, [format %.0f $route_seconds] s"
-    if {$violations || $antennas || [llength $markers]} {
-        utl::error FLW 969 "the ECO route left $violations violations, $antennas antenna violations\
-            and [llength $markers] checker markers"
+    if {$violations || $antennas} {
+        utl::error FLW 969 "the ECO route left $violations violations and $antennas antenna violations"
     }
 }
 
