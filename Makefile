@@ -212,12 +212,8 @@ signoff:
 	-$(FULL_STEP) tile_synth $(MAKE) tile-sizes $(LANE_ROUTED)
 	-$(MAKE) -k -j2 signoff-tile signoff-tile-final
 
-	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 8
-	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
-	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 8
-	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --out $(SIGNOFF_RUNS)/sjt_tile -j 8
-	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml \
-	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 8
+	-$(MAKE) -k -j2 signoff-run-lane signoff-run-lane-final
+	-$(MAKE) -k -j2 signoff-run-tile signoff-run-tile-final
 
 	-$(FULL_STEP) targets $(MAKE) targets
 	-$(FULL_STEP) targets_final $(MAKE) targets TARGETS_REVISION=final
@@ -229,6 +225,22 @@ signoff:
 
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_RUNS)/steps.txt) failed"
 	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq $(SIGNOFF_STEPS)
+
+# Sign-off runs, two side by side on seven cores each
+.PHONY: signoff-run-lane signoff-run-lane-final signoff-run-tile signoff-run-tile-final
+signoff-run-lane:
+	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 7
+
+signoff-run-lane-final:
+	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 7
+
+signoff-run-tile:
+	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --out $(SIGNOFF_RUNS)/sjt_tile -j 7
+
+signoff-run-tile-final:
+	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 7
 
 # Build chains of one revision each
 signoff-lane:
