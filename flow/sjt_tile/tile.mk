@@ -95,6 +95,39 @@ tile-finish: tile-route
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
 
 # ===========================================================================
+# Tile on the lane's tree-stage views, then on its routed views
+# ===========================================================================
+# The tile need not wait for the lane's detailed route: it is placed, its
+# tree built and detailed-routed on the views of the lane's tree stage
+# (LANE_PLACED = the lane's 4_cts.odb). Before its ECO round the views are
+# written again from the routed lane and its SPEF, so that the round's hold
+# and setup repair, the final report and the GDS see the routed lane. The
+# database then takes the routed lane's abstract (tile-lane-abstract, which
+# fails if any pin or the size differs). ORFS's do- targets are used past
+# the view change, since its stage rules would otherwise redo synthesis on
+# the newer Liberty files.
+.PHONY: tile-droute tile-eco tile-droute-final tile-eco-final
+tile-droute: tile-cts
+	$(TILE_BASE) do-5_1_grt do-5_2_route
+
+tile-eco:
+	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib
+	$(MAKE) tile-views $(LANE_ROUTED)
+	$(TILE_BASE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
+
+tile-droute-final: tile-cts-final
+	$(TILE_FINAL) do-5_1_grt do-5_2_route
+
+tile-eco-final:
+	rm -f $(TILE_LANE_VIEWS)/final/sjt_lane_slow.lib
+	$(MAKE) tile-views-final $(LANE_ROUTED_FINAL)
+	$(TILE_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=final
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
+
+# ===========================================================================
 # Clock tree, routing and GDS of the final revision
 # ===========================================================================
 .PHONY: tile-place-final tile-cts-final tile-route-final tile-finish-final
