@@ -191,29 +191,28 @@ ci-tile:
 # rest still run.
 SIGNOFF_RUNS  = build/signoff_runs
 FULL_STEP     = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
-SIGNOFF_STEPS = 17
+SIGNOFF_STEPS = 20
 
-# The two revisions build side by side, each ORFS run serial on NUM_CORES
-# threads, so a build phase takes twice NUM_CORES. What both chains share
-# (both lanes' synthesis and the outline, then the tile's spine sizes) runs
-# once ahead of them, and -o keeps the chains from running it again at the
-# same time.
+# The build and sign-off steps form one graph, run two jobs at a time, each
+# ORFS run serial on NUM_CORES threads: at most two detailed routes (about
+# 16 GB a lane, 20 GB a tile) then share the machine's memory. What both
+# revisions share (both lanes' synthesis and the outline) runs once ahead of
+# it, and -o keeps the graph's steps from running it again. The tile starts
+# on its lane's tree-stage views and waits for the routed lane only before
+# its ECO round (flow/sjt_tile/tile.mk).
+LANE_CTS          = LANE_PLACED=$(LANE_RESULTS)/base/4_cts.odb LANE_SPEF=
+LANE_CTS_FINAL    = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/4_cts.odb LANE_SPEF_FINAL=
 LANE_ROUTED       = LANE_PLACED=$(LANE_RESULTS)/base/6_final.odb LANE_SPEF=$(LANE_RESULTS)/base/6_final.spef
 LANE_ROUTED_FINAL = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/6_final.odb \
                     LANE_SPEF_FINAL=$(LANE_RESULTS)/final/6_final.spef
 
-.PHONY: signoff signoff-lane signoff-lane-final signoff-tile signoff-tile-final
+.PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_RUNS)
 	mkdir -p $(SIGNOFF_RUNS)
 
 	-$(FULL_STEP) lane_synth $(MAKE) sizes
-	-$(MAKE) -k -j2 signoff-lane signoff-lane-final
-	-$(FULL_STEP) tile_synth $(MAKE) tile-sizes $(LANE_ROUTED)
-	-$(MAKE) -k -j2 signoff-tile signoff-tile-final
-
-	-$(MAKE) -k -j2 signoff-run-lane signoff-run-lane-final
-	-$(MAKE) -k -j2 signoff-run-tile signoff-run-tile-final
+	-$(MAKE) -k -j2 signoff-graph
 
 	-$(FULL_STEP) targets $(MAKE) targets
 	-$(FULL_STEP) targets_final $(MAKE) targets TARGETS_REVISION=final
@@ -226,34 +225,51 @@ signoff:
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_RUNS)/steps.txt) failed"
 	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq $(SIGNOFF_STEPS)
 
-# Sign-off runs, two side by side on seven cores each
+# The lanes build one after the other in one chain, the tiles in the other,
+# each tile step waiting for the lane steps that it reads
+.PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
+        sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
+signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
+
+sg-lane-cts:
+	-$(FULL_STEP) lane_cts $(MAKE) cts-lane -o sizes
+
+sg-lane-gds: sg-lane-cts
+	-$(FULL_STEP) lane_build $(MAKE) finish-lane -o sizes
+
+sg-lane-final-cts: sg-lane-gds
+	-$(FULL_STEP) lane_final_cts $(MAKE) cts-lane-final -o sizes
+
+sg-lane-final-gds: sg-lane-final-cts
+	-$(FULL_STEP) lane_final_build $(MAKE) finish-lane-final -o sizes
+
+sg-tile-droute: sg-lane-cts
+	-$(FULL_STEP) tile_route $(MAKE) tile-droute $(LANE_CTS)
+
+sg-tile-eco: sg-tile-droute sg-lane-gds
+	-$(FULL_STEP) tile_build $(MAKE) tile-eco
+
+sg-tile-final-droute: sg-tile-eco sg-lane-final-cts
+	-$(FULL_STEP) tile_final_route $(MAKE) tile-droute-final $(LANE_CTS_FINAL) -o tile-sizes
+
+sg-tile-final-eco: sg-tile-final-droute sg-lane-final-gds
+	-$(FULL_STEP) tile_final_build $(MAKE) tile-eco-final
+
+# Sign-off runs on seven cores each, each after the build that it reads
 .PHONY: signoff-run-lane signoff-run-lane-final signoff-run-tile signoff-run-tile-final
-signoff-run-lane:
+signoff-run-lane: sg-lane-gds
 	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 7
 
-signoff-run-lane-final:
+signoff-run-lane-final: sg-lane-final-gds
 	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
 	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 7
 
-signoff-run-tile:
+signoff-run-tile: sg-tile-eco
 	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --out $(SIGNOFF_RUNS)/sjt_tile -j 7
 
-signoff-run-tile-final:
+signoff-run-tile-final: sg-tile-final-eco
 	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml \
 	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 7
-
-# Build chains of one revision each
-signoff-lane:
-	-$(FULL_STEP) lane_build $(MAKE) finish-lane -o sizes
-
-signoff-lane-final:
-	-$(FULL_STEP) lane_final_build $(MAKE) finish-lane-final -o sizes
-
-signoff-tile:
-	-$(FULL_STEP) tile_build $(MAKE) tile-finish $(LANE_ROUTED) -o tile-sizes
-
-signoff-tile-final:
-	-$(FULL_STEP) tile_final_build $(MAKE) tile-finish-final $(LANE_ROUTED_FINAL) -o tile-sizes
 
 # ===========================================================================
 # Outline, pins and macros of the two revisions
