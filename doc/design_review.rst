@@ -145,10 +145,10 @@ The Status column says whether that test or run has been carried out, and where 
      - high
      - M8 and M9 straps of 2.0 um, the deck's widest, at 8.64 um, a fifth of the 43.2 um bump pitch, so that each pad covers two straps of its rail and feeds both (specification, Section 10).
      - Sign-off's drop check on the routed tile of run tile_route_4 with the grid rebuilt (run tile_ir_1: 1.40% VDD, 1.67% VSS), then on the next tile build.
-     - fixed in the grid; measured on a regridded copy, the next tile build to confirm
+     - fixed in the grid; the routed tile of run tile_route_5 drops 1.35% on VDD and 1.65% on VSS at sign-off (run tile_signoff_4), within 3% with the lane's 0.35% and 0.38%
    * - DR-21
      - The plan balances the tile's gated registers to the rest with one clock gate for each enable. The tree builder put 87 ps of tree on average below each of the 201 gates (up to 126 ps, fanout up to 138, registers spread up to 99 um), so a gate's clock pin led the register that launches its enable, by 125 ps at the router's second-stage gate, and the enable path lost it: -78.7 ps on 9 endpoints in run tile_signoff_2, -16.6 ps in tile_signoff_3.
      - medium
      - Each gate on ``clk`` drives its registers directly from beside them: groups of at most 12 registers, a clone of the gate (ICGx5) at each group's centre, the clones of one gate on one branch buffer, and the balancing delay above the gates. Setup repair after the tree raises the gates' setup times by half, so that the enables keep margin through routing.
      - Gate enable slack at global route, run tile_route_5 (+14.2 ps on placement parasitics, +4.4 ps on the global route's); then sign-off on its routed layout.
-     - changed in the flow; the aim of +10 ps is met on placement parasitics only, sign-off still to come
+     - changed in the flow; the aim of +10 ps is met on placement parasitics only; on the routed tile of run tile_route_5, after its ECO round, sign-off's setup over every endpoint, the gate enables included, passes with +2.0 ps worst (run tile_signoff_4)
