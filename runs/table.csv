@@ -47,7 +47,9 @@ lane_route_7,sjt_lane,base,GDS (SRAM grids clear of signal pins; ECO by threshol
 lane_signoff_3,sjt_lane,base,sign-off stopped after clocks failed (port skew 45.49 ps on one register via scan_en in func),44262,,,,0,,,lane_route_7.rst
 tile_ir_1,sjt_tile,base,sign-off drop check on tile_route_4 with the grid rebuilt (1.40% VDD; 1.67% VSS),,,,,,,,tile_route_5.rst
 tile_synth_final_1,sjt_tile,final,synthesis only (35291 cells),35291,,,,,,,tile_route_5.rst
-tile_route_5,sjt_tile,base,global route (cloned gates; new grid; padded cells; detailed route not finished),,-4.9,-15.2,6.2,0,,,tile_route_5.rst
+tile_route_5,sjt_tile,base,GDS (router 0 violations after 26 iterations; first ECO round with 608 hold buffers; its second round stopped when the machine was shut down),,2.0,,4.5,0,0,,tile_route_5.rst
 lane_signoff_4,sjt_lane,base,full sign-off (SIGNOFF PASS: 28 passed),44262,7.4,0,3.2,0,0,6951,lane_route_7.rst
 scan_en_lane_1,sjt_lane,base,sign-off timing with scan_en free in shift (8176 endpoints; hold 16.5 ps FF),,,,3.2,,,,tile_route_4.rst
 scan_en_tile_1,sjt_tile,base,sign-off timing with scan_en free in shift (10511 endpoints; hold 3.9 ps FF),,,,-21.9,,,,tile_route_4.rst
+tile_signoff_4,sjt_tile,base,full sign-off of the first ECO round (SIGNOFF FAIL: 22 passed; one M3 corner spacing marker; clock slew at TT; the older lane abstract),,2.0,,8.7,0,1,,tile_route_5.rst
+lane_final_1,sjt_lane,final,global route (start 50.75%; 44166 cells placed; detailed route stopped by the memory limit and then by the machine's shutdown),44166,,,,0,,,lane_final_2.rst

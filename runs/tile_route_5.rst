@@ -195,10 +195,10 @@ the lanes of run lane_route_7. Three items failed:
 ==========================  ==========================================  ===================================
 Item                        Cause                                       Fix
 ==========================  ==========================================  ===================================
-routing, Corner_Spacing M3  a new hold net (net10419) 18 nm from a      the round runs the router's checker
-                            held ``scan_en`` net (net8503): the router  over the changed nets after each
-                            does not check corner spacing against the   pass and routes a net in a marker
-                            wires that the round holds                  again with the marker's nets visible
+routing, Corner_Spacing M3  a new hold net (net10419) 18 nm from a      every net with a wire inside a
+                            held ``scan_en`` net (net8503): the router  changed net's route guide, on the
+                            does not check corner spacing against the   guide's layer, stays visible to the
+                            wires that the round holds                  router instead of being held
 clocks, slew at TT          65.02 ps against 60 ps at one register      a clock net with a sink over 66 ps
                             on the leaf that also clocks a window       at the slow corner gets a stronger
                             SRAM (75.7 ps at the slow corner)           driver (BUFx12f to BUFx24)
@@ -213,3 +213,15 @@ driver swapped read 69.6 ps (BUFx16f) and 65.8 ps (BUFx24) at the slow
 corner. A first try of the clock step also judged the inputs of the tree's
 own buffers, which sign-off does not limit, and upsized eight trunk
 buffers; it was stopped and the step now reads the tree's sinks only.
+
+7. Second ECO round, stopped
+============================
+
+The finish stage was run again with the fixes above (commit 6bb86eb). The
+round kept 19,531 neighbour nets visible, those with a wire inside a
+changed net's route guide, against 1,684 in the first trial, and its
+detailed route had reached 60% of its first iteration with about 1,600
+markers, 32 minutes after the stage began, when the machine was shut down. The build folder
+was lost with it, so the next tile build (run tile_route_6) starts from
+synthesis, and the round's route time with guide-visible nets is measured
+there.
