@@ -576,6 +576,30 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
         return 0
     }
 
+    # A pin of a visible net can lose every access point to the held
+    # wires around it (DRT-1231 on a scan flop's SE pin of run
+    # lane_route_8, a net that the round did not change). The route then
+    # runs again with that net's wire destroyed and every net with a shape
+    # within a micron of the pin's cell visible, at most three times.
+    set access_near {}
+    set access_retries 0
+    proc sjt_access_near {access_near tile x1 y1 x2 y2} {
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                if {![dict exists $access_near $x,$y]} {
+                    continue
+                }
+                foreach box [dict get $access_near $x,$y] {
+                    lassign $box bx1 by1 bx2 by2
+                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                        return 1
+                    }
+                }
+            }
+        }
+        return 0
+    }
+    while 1 {
     write_def $::sjt_eco_def
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -610,6 +634,10 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
                     }
                 }
                 if {$level <= 2 && [sjt_near $near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    set visible 1
+                    break
+                }
+                if {[sjt_access_near $access_near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
                     set visible 1
                     break
                 }
@@ -703,7 +731,9 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args OR_K -or_k 1
+    utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
     dict for {net held} $hidden {
         lassign $held wire guides
         foreach swire [$net getSWires] {
@@ -718,9 +748,41 @@ if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_sl
             $guide setIsConnectedToTerm $to_term
         }
     }
-    if {$failed} {
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message] || $pins eq {} || $access_retries >= 3} {
         error $message
     }
+    incr access_retries
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 974 "pin $pin of DRT-1231 is not in the database"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set changed [$net getName] $net
+        set box [[$iterm getInst] getBBox]
+        set x1 [expr {[$box xMin] - $micron}]
+        set y1 [expr {[$box yMin] - $micron}]
+        set x2 [expr {[$box xMax] + $micron}]
+        set y2 [expr {[$box yMax] + $micron}]
+        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+                dict lappend access_near $x,$y [list $x1 $y1 $x2 $y2]
+            }
+        }
+        utl::warn FLW 975 "route again: $pin had no access point, its net [$net getName] is routed anew"
+    }
+    }
+    puts $figures [format "%-28s %d" access_retries $access_retries]
     set violations [detailed_route_num_drvs]
     set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
