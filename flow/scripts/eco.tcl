@@ -381,8 +381,30 @@ set clock_slew_over [sjt_clock_slew_over $clock_slew_limit]
 puts $figures [format "%-28s %.1f" clock_slew_limit_slow_ps $clock_slew_limit]
 puts $figures [format "%-28s %d" clock_nets_over_before [dict size $clock_slew_over]]
 
+# Hold buffers are added when hold after the swaps is below the window,
+# SJT_ECO_HOLD_WINDOW_PS, which is the flow's hold margin unless the level
+# sets it. The lane sets 0: in run lane_route_8 its worst hold after the
+# swaps, +2.9 ps at a direct input register, did not move with 60 buffers,
+# while their route left 191 markers and 72 nets without wires.
+set hold_window $hold_margin
+set environ [open /proc/[pid]/environ rb]
+foreach entry [split [read $environ] \0] {
+    regexp {^SJT_ECO_HOLD_WINDOW_PS=(.*)$} $entry -> hold_window
+}
+close $environ
+if {[info exists ::env(SJT_ECO_HOLD_WINDOW_PS)]} {
+    set hold_window $::env(SJT_ECO_HOLD_WINDOW_PS)
+}
+if {![string is double -strict $hold_window]} {
+    utl::error FLW 978 "SJT_ECO_HOLD_WINDOW_PS '$hold_window' is no number"
+}
+set slack_swapped [sjt_eco_slack]
+set hold_swapped [tcl::mathfunc::min [dict get $slack_swapped hold_slow] [dict get $slack_swapped hold_fast]]
+puts $figures [format "%-28s %.1f" hold_after_swaps_ps $hold_swapped]
+puts $figures [format "%-28s %.1f" hold_window_ps $hold_window]
+
 set rerouted 0
-if {$hold_before < $hold_margin || $slew_after_swaps > 0 || [dict size $clock_slew_over]} {
+if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_slew_over]} {
     set rerouted 1
     set_dont_use $::env(DONT_USE_CELLS)
     set wiring_start [sjt_wiring]

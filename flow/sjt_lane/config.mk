@@ -100,6 +100,10 @@ export SLEW_MARGIN            = 20
 # gave 1.165 times the typical slew on the worst leaf of run tile_signoff_4
 # (75.7 against 65.0 ps), so the ECO round holds 66 ps there.
 export SJT_CLOCK_SLEW_SLOW_PS = 66
+# The ECO round adds hold buffers only below 0 ps after its swaps: the
+# lane's worst hold, at a direct input register, did not move with 60
+# buffers, and their route failed (run lane_route_8)
+export SJT_ECO_HOLD_WINDOW_PS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_FLOW)/scripts/post_cts.tcl
