@@ -1,0 +1,48 @@
+=========================================================
+Lane final runs 1 and 2: the final revision of the lane
+=========================================================
+
+The final revision of ``sjt_lane`` (with ``SJT_JOIN_FILTER``) is built in
+the base revision's frozen outline, with its pins from
+``flow/sjt_lane/frozen_pins.tcl`` and its SRAMs in the base revision's
+slots, by ``make finish-lane-final``.
+
+1. Run lane_final_1
+===================
+
+The first build reached global route (44,166 placed cells, 451,815 um,
+no overflow). Its detailed route was stopped twice, first at the memory
+limit while other sessions ran beside it, then at its second iteration
+when the machine was shut down, and its build folder was lost.
+
+2. Run lane_final_2
+===================
+
+The lane was built again from synthesis, on the scripts of commit
+0b5d27a up to detailed routing, two threads to the tree stage and eight
+for routing, beside the base revision's lane and tile. It repeats run
+lane_final_1 up to the router's first pass:
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+standard cells after synthesis  45,375 (45,381 with the six SRAMs)
+scan chains                     eight of 1,047 and 1,048 flops
+placement utilization           52.71% at global placement
+setup at global placement       -53.3 ps (slow), from the filter's ``built``
+                                flag to a spare register of the segment free
+                                list (``u_partition/u_filter/built`` to
+                                ``u_partition/u_free_list/spare0[6]``)
+setup after the tree's repair   met (+0.5 ps), 558 hold buffers
+global route                    451,815 um, no overflow
+router's first pass             18,583 markers
+==============================  ==============================================
+
+The filter's drop path sets the worst setup at global placement, as the
+requirements expect of the filter's path onto the bank arbiter's; the
+tree stage's repair meets it. Its slack on the routed lane is to be
+read from the lane's sign-off.
+
+The ECO round and the rest of the finish stage run on the scripts of
+commit e8822d8, which add hold buffers in the lane only when hold after
+the round's swaps is negative (run lane_route_8).

@@ -1,0 +1,78 @@
+====================================================================
+Tile route run 6: the lane's tree-stage views, then its routed views
+====================================================================
+
+The build folder of run tile_route_5 was lost when the machine was shut
+down, so the base revision of ``sjt_tile`` was built again from synthesis,
+seven threads, on the scripts of commit 4883fb0, beside the lane's own
+rebuild (run lane_route_8, eight threads). To keep the tile off the lane's
+critical path, it was placed, its tree built and detailed-routed on the
+views of run lane_route_8's tree stage (``make tile-droute`` with
+``LANE_PLACED`` set to the lane's ``4_cts.odb``). Its views were then
+written again from the routed lane and its SPEF, one corner a session,
+and the ECO round, the final report and the GDS ran on them
+(``make tile-eco``), before the database took the routed lane's abstract
+(``make tile-lane-abstract``, which fails if any pin or the size differs).
+
+The scripts are those of run tile_route_5 with the ECO round's last
+change: every net with a wire inside a changed net's route guide, on the
+guide's layer, stays visible to the router.
+
+1. Floorplan, placement and clock tree
+======================================
+
+Synthesis gave 35,354 cells, and the five ``clk`` chains 2,014 and 2,015
+flops, as in run tile_route_5. From ``4_cts_clock.txt``, slow corner,
+placement parasitics:
+
+==============================  ==================  ==================
+Figure                          tile_route_5        tile_route_6
+==============================  ==================  ==================
+lane view                       routed lane         lane's tree stage
+                                (lane_route_7)      (lane_route_8)
+lanes' registers                472.7 to 475.9 ps   479.7 to 482.2 ps
+top registers                   442.2 to 487.0 ps   451.0 to 490.9 ps
+top registers, mean             466.5 ps            472.8 ps
+delay buffers                   317                 495
+flat skew                       44.8 ps             39.8 ps
+hold buffers, last pass         1,153               1,305
+==============================  ==================  ==================
+
+The tree-stage view puts the lanes' registers 314.5 ps behind their clock
+pin; the top balanced its own registers to it.
+
+2. Global route
+===============
+
+No overflow::
+
+    M2              337344        142247           42.17%             0 /  0 /  0
+    M3              543082        228137           42.01%             0 /  0 /  0
+    Total          2741163        829184           30.25%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 566509 um
+
+3. Detailed routing
+===================
+
+The first pass, at seven threads beside the lane's detailed route::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    212      0    164      0     14      0     10      0
+    EOL                  0    658      0    113      0     82      0      5      0      0      0      1
+    Metal Spacing       70    250      0    738      0    227      0     29      0      4      0      1
+    Recheck             14   3018      0   2089      0    512      0     67      0     10      0      2
+    Short                0    972     37    342     23    290     20    179      4     21      0      9
+    eolKeepOut           0   4173      0    377      0    407      0     21      0      0      0      3
+    [INFO DRT-0267] cpu time = 03:12:02, elapsed time = 00:32:26, memory = 16338.94 (MB), peak = 17764.57 (MB)
+
+15,168 markers against 16,162 in run tile_route_5.
+
+The router ended with 0 violations after 13 iterations, in 1 h 42 min of
+wall time and 10 h 20 min of CPU at seven threads, beside the lane's
+detailed route::
+
+    iteration   0       1      2      3    4   5   6 to 11   12
+    markers     15,168  1,948  1,326  52   7   7   1         0
+    Total wire length = 479638 um.
+    Total number of vias = 473474.
+    [INFO DRT-0267] cpu time = 10:20:26, elapsed time = 01:41:48, memory = 16402.28 (MB), peak = 19004.98 (MB)
