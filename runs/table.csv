@@ -54,6 +54,6 @@ scan_en_tile_1,sjt_tile,base,sign-off timing with scan_en free in shift (10511 e
 tile_signoff_4,sjt_tile,base,full sign-off of the first ECO round (SIGNOFF FAIL: 22 passed; one M3 corner spacing marker; clock slew at TT; the older lane abstract),,2.0,,8.7,0,1,,tile_route_5.rst
 lane_final_1,sjt_lane,final,global route (start 50.75%; 44166 cells placed; detailed route stopped by the memory limit and then by the machine's shutdown),44166,,,,0,,,lane_final_2.rst
 lane_pad_1,sjt_lane,base,placement only (a site of padding each side; legal; setup -8.8 ps at global placement),41884,-8.8,-13.8,-1.2,,,,lane_route_8.rst
-lane_route_8,sjt_lane,base,GDS (rebuilt from synthesis; repeats lane_route_7; ECO round with hold buffers failed twice and ran with swaps only),44262,13.6,0,2.9,0,0,,lane_route_8.rst
+lane_route_8,sjt_lane,base,GDS (rebuilt from synthesis; repeats lane_route_7; ECO round with hold buffers failed twice and ran with swaps only),,13.6,0,2.9,0,0,,lane_route_8.rst
 tile_route_6,sjt_tile,base,detailed route on the lane's tree-stage views (0 violations after 13 iterations; ECO round on the routed lane's views to follow),,,,,0,0,,tile_route_6.rst
 lane_final_2,sjt_lane,final,detailed route under way (repeats lane_final_1 to the router's first pass),45375,-53.3,-865.3,-2.8,0,,,lane_final_2.rst
