@@ -141,3 +141,32 @@ third attempt::
     hold_slow_after_ps           2.9
     hold_fast_after_ps           3.2
     slew_violations_after        0
+
+The final report, one SPEF per corner, repeats run lane_route_7's::
+
+    setup_wns_slow_ps        13.6
+    hold_wns_fast_ps         3.2
+    hold_wns_slow_ps         2.9
+    setup_wns_fast_ps        50.3
+
+5. Stage times
+==============
+
+Wall time of each stage, eight threads, beside the tile's seven:
+
+==========================  ===========
+Stage                       Wall time
+==========================  ===========
+synthesis (both revisions)  6 min 34 s
+floorplan and grid          3 min 14 s
+placement                   12 min 42 s
+clock tree and repair       4 min 50 s
+global route                12 min 44 s
+detailed route              2 h 41 min 38 s
+ECO round and fill          5 min 55 s
+final report and GDS        6 min 50 s
+==========================  ===========
+
+The detailed route stage's 2 h 41 min holds the router's 2 h 32 min and
+its pin access and antenna steps. The stages in the table add up to
+3 h 34 min; the two failed ECO attempts took 1 h 31 min more.
