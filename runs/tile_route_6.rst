@@ -76,3 +76,28 @@ detailed route::
     Total wire length = 479638 um.
     Total number of vias = 473474.
     [INFO DRT-0267] cpu time = 10:20:26, elapsed time = 01:41:48, memory = 16402.28 (MB), peak = 19004.98 (MB)
+
+4. ECO round, first attempt
+===========================
+
+The lane's views were written again from run lane_route_8's routed
+database and SPEF, one corner a session, and the round ran on them::
+
+    setup_slow_before_ps         -72.1
+    setup_fast_before_ps         265.4
+    hold_slow_before_ps          1.3
+    hold_fast_before_ps          -16.0
+    slew_violations_before       411
+    setup_swaps                  653
+    hold_after_swaps_ps          -16.0
+    slew_violations_after_repair 10
+    hold_buffers                 478
+    nets_rerouted                876
+    neighbour_nets_visible       17186
+
+Setup before the round was -72.1 ps against -30.0 ps in run
+tile_route_5, whose tree was balanced to the routed lane's views. The
+round's detailed route had reached 40% of its first pass with 795
+markers after 11 minutes when the kernel stopped it for memory (20.4 GB,
+beside the final lane's detailed route at 18.5 GB and the lane's
+sign-off): the round ran again once the sign-off had ended.
