@@ -170,3 +170,19 @@ final report and GDS        6 min 50 s
 The detailed route stage's 2 h 41 min holds the router's 2 h 32 min and
 its pin access and antenna steps. The stages in the table add up to
 3 h 34 min; the two failed ECO attempts took 1 h 31 min more.
+
+6. Sign-off run lane_signoff_5
+==============================
+
+``signoff run signoff/sjt_lane.toml -j 4 --record`` on this run's layout,
+beside the final lane's detailed route and the tile's ECO round, gave
+SIGNOFF PASS in 43 minutes::
+
+    SIGNOFF PASS sjt_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure equals run lane_signoff_4's, so ``runs/signoff.csv``
+did not change: setup +7.352 ps, hold +3.229 ps, 354,028 um of wire,
+42.65 mW, and a drop of 0.35029% on VDD and 0.37686% on VSS::
+
+    drop/VDD  0.35029 % (at most 0.5), 2.45 mV at clkbuf_sram_3 (81.54, 1.35)
+    drop/VSS  0.37686 % (at most 0.5), 2.64 mV at clkbuf_sram_3 (81.54, 1.62)

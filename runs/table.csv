@@ -57,3 +57,4 @@ lane_pad_1,sjt_lane,base,placement only (a site of padding each side; legal; set
 lane_route_8,sjt_lane,base,GDS (rebuilt from synthesis; repeats lane_route_7; ECO round with hold buffers failed twice and ran with swaps only),,13.6,0,2.9,0,0,,lane_route_8.rst
 tile_route_6,sjt_tile,base,detailed route on the lane's tree-stage views (0 violations after 13 iterations; ECO round on the routed lane's views to follow),,,,,0,0,,tile_route_6.rst
 lane_final_2,sjt_lane,final,detailed route under way (repeats lane_final_1 to the router's first pass),45375,-53.3,-865.3,-2.8,0,,,lane_final_2.rst
+lane_signoff_5,sjt_lane,base,full sign-off of lane_route_8 (SIGNOFF PASS: 28 passed; figures equal to lane_signoff_4),,7.4,0,3.2,0,0,6951,lane_route_8.rst

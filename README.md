@@ -14,7 +14,7 @@ The base revision is built to GDS at both levels. The final revision adds a 256-
 RTL freeze is declared: the RTL is frozen at commit 9357bb1, with the outline of both levels in the specification (Section 13). An RTL change now needs a reason from a report, a review or a failing test.
 The design is **not signed off**: the tile has not yet given SIGNOFF PASS, and the final revision has no signed-off level.
 
-- **Lane, base revision.** Run lane_route_7 gave SIGNOFF PASS (run lane_signoff_4, 28 checks): setup +7.4 ps, hold +3.2 ps, a drop of 0.35% on VDD and 0.38% on VSS. Its build folder was lost with the machine, and run lane_route_8 rebuilt it from synthesis at commit 0b5d27a (finish stage at e8822d8): the same netlist, global route (442,446 um), detailed route (0 violations after 7 iterations, 2 h 32 min at eight threads) and ECO figures (setup +13.6 ps, hold +2.9 ps).
+- **Lane, base revision.** Run lane_route_7 gave SIGNOFF PASS (run lane_signoff_4, 28 checks): setup +7.4 ps, hold +3.2 ps, a drop of 0.35% on VDD and 0.38% on VSS. Its build folder was lost with the machine, and run lane_route_8 rebuilt it from synthesis at commit 0b5d27a (finish stage at e8822d8): the same netlist, global route (442,446 um), detailed route (0 violations after 7 iterations, 2 h 32 min at eight threads) and ECO figures (setup +13.6 ps, hold +2.9 ps), and its sign-off (run lane_signoff_5) gives SIGNOFF PASS with every recorded figure equal to run lane_signoff_4's.
 - **Tile, base revision.** Run tile_route_5 (cloned clock gates, the stronger top grid, padded cells, frozen pins) routed with 0 violations, and its ECO round added 608 hold buffers with routing confined to the changed nets. Its sign-off (run tile_signoff_4) gives SIGNOFF FAIL with 22 groups passed: setup +2.0 ps, hold +8.7 ps, slew, the static drop (1.35% VDD, 1.65% VSS at the top, within 3% with the lane's) and DRC pass. Three items failed, each with a fix in the flow: one M3 corner-spacing marker between a new hold net and a held net, one clock pin's slew at the typical corner (65.02 ps against 60 ps), and the lane abstract of an older lane build. Run tile_route_6 rebuilt the tile with those fixes, placed and routed on the lane's tree-stage views so that it need not wait for the lane (0 router violations after 13 iterations, 1 h 42 min); its ECO round on the routed lane's views and its sign-off had not finished when these figures were written.
 - **Final revision.** The lane of the final revision (run lane_final_2) is placed in the frozen outline, its tree built and its detailed routing under way; its tile is not yet built, and nothing of the final revision is signed off.
 
@@ -30,7 +30,7 @@ The following table compares the specification's targets, as the requirements gi
 | Coverage | 90% of lines and branches | 99.85% lines, 98.54% branches | `signoff run --only coverage` (CI) | met |
 | Lane starting utilization, final | 50% | 50.71% | flow/floorplan.py, frozen outline | met |
 | Lane starting utilization, base | about 46% | 48.64% | flow/targets/utilization.py, run lane_route_6 | see below |
-| Lane setup and hold | met | setup +7.4 ps, hold +3.2 ps (worst over modes and corners) | sign-off, run lane_signoff_4 | met |
+| Lane setup and hold | met | setup +7.4 ps, hold +3.2 ps (worst over modes and corners) | sign-off, runs lane_signoff_4 and lane_signoff_5 | met |
 | Lane port budgets | port skew at most 45.45 ps | 18.1 ps (func, slow) | sign-off, run lane_signoff_4 | met |
 | Tile setup and hold | met | setup +2.0 ps (func, slow), hold +8.7 ps (fast) | sign-off, run tile_signoff_4 | met |
 | Tile slew | at most 0.32 ns; clock pins 60 ps (typical) | data met; one clock pin 65.02 ps | sign-off, run tile_signoff_4 | open |
