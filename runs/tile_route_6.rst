@@ -101,3 +101,20 @@ round's detailed route had reached 40% of its first pass with 795
 markers after 11 minutes when the kernel stopped it for memory (20.4 GB,
 beside the final lane's detailed route at 18.5 GB and the lane's
 sign-off): the round ran again once the sign-off had ended.
+
+5. ECO round, second attempt
+============================
+
+The round ran again from the start once memory allowed (extraction,
+swaps and buffers gave the same figures). Its detailed route stopped
+with DRT-1231 on a scan flop's SE pin, a net that the round did not
+change, as the lane's first attempt had (run lane_route_8)::
+
+    [ERROR DRT-1231] Pin u_router/u_fifo/g_bank\[12\].even_word\[55\]$_DFF_P_/SE does not have access point
+
+The round's retry (commit e9e6692) then routed that net anew with the
+nets around the flop visible. Both levels' misses are on SE pins of scan
+flops, whose ``scan_en`` nets reach every flop and so stay visible
+wherever a changed net's guide passes, while the nets beside the pin
+are held as special wires; why the held wires leave such a pin no access
+point was not found in this session.
