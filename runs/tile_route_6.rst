@@ -114,7 +114,7 @@ change, as the lane's first attempt had (run lane_route_8)::
 
 The round's retry (commit e9e6692) then routed that net anew with the
 nets around the flop visible. Both levels' misses are on SE pins of scan
-flops, whose ``scan_en`` nets reach every flop and so stay visible
-wherever a changed net's guide passes, while the nets beside the pin
-are held as special wires; why the held wires leave such a pin no access
-point was not found in this session.
+flops. A ``scan_en`` net reaches many flops, so it is likely to stay
+visible wherever a changed net's guide passes while the nets beside its
+pins are held as special wires; this was not checked, and why the held
+wires leave such a pin no access point was not found in this session.
