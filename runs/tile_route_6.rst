@@ -118,3 +118,29 @@ flops. A ``scan_en`` net reaches many flops, so it is likely to stay
 visible wherever a changed net's guide passes while the nets beside its
 pins are held as special wires; this was not checked, and why the held
 wires leave such a pin no access point was not found in this session.
+
+The retry's first pass had reached 80% with 4,001 markers, against 2,794
+at 30% before the error, when it was stopped at 20:22 by the step that
+moved the final lane to its ECO stage, whose process pattern
+(``fillcell.tcl``) also matched the tile's stage. No ECO'd layout of
+this run exists, and the tile has no layout newer than run tile_route_5's
+that sign-off has read.
+
+6. Stage times
+==============
+
+Wall time of each stage at seven threads, beside the lane's runs:
+
+==============================  ============  ========================================
+Stage                           Wall time     Note
+==============================  ============  ========================================
+synthesis                       3 min 55 s
+floorplan and grid              4 min 45 s
+placement                       21 min 53 s
+clock tree and repair           15 min 39 s
+global route                    2 min 22 s
+detailed route                  1 h 44 min    0 violations after 13 iterations
+lane views, routed lane         about 6 min   three sessions, one corner each
+ECO round, first attempt        19 min 36 s   stopped for memory
+ECO round, second attempt       about 39 min  DRT-1231, then the retry; stopped
+==============================  ============  ========================================
