@@ -15,7 +15,7 @@ RTL freeze is declared: the RTL is frozen at commit 9357bb1, with the outline of
 The design is **not signed off**: the tile has not yet given SIGNOFF PASS, and the final revision has no signed-off level.
 
 - **Lane, base revision.** Run lane_route_7 gave SIGNOFF PASS (run lane_signoff_4, 28 checks): setup +7.4 ps, hold +3.2 ps, a drop of 0.35% on VDD and 0.38% on VSS. Its build folder was lost with the machine, and run lane_route_8 rebuilt it from synthesis at commit 0b5d27a (finish stage at e8822d8): the same netlist, global route (442,446 um), detailed route (0 violations after 7 iterations, 2 h 32 min at eight threads) and ECO figures (setup +13.6 ps, hold +2.9 ps), and its sign-off (run lane_signoff_5) gives SIGNOFF PASS with every recorded figure equal to run lane_signoff_4's.
-- **Tile, base revision.** Run tile_route_5 (cloned clock gates, the stronger top grid, padded cells, frozen pins) routed with 0 violations, and its ECO round added 608 hold buffers with routing confined to the changed nets. Its sign-off (run tile_signoff_4) gives SIGNOFF FAIL with 22 groups passed: setup +2.0 ps, hold +8.7 ps, slew, the static drop (1.35% VDD, 1.65% VSS at the top, within 3% with the lane's) and DRC pass. Three items failed, each with a fix in the flow: one M3 corner-spacing marker between a new hold net and a held net, one clock pin's slew at the typical corner (65.02 ps against 60 ps), and the lane abstract of an older lane build. Run tile_route_6 rebuilt the tile with those fixes, placed and routed on the lane's tree-stage views so that it need not wait for the lane (0 router violations after 13 iterations, 1 h 42 min); its ECO round on the routed lane's views and its sign-off had not finished when these figures were written.
+- **Tile, base revision.** Run tile_route_5 (cloned clock gates, the stronger top grid, padded cells, frozen pins) routed with 0 violations, and its ECO round added 608 hold buffers with routing confined to the changed nets. Its sign-off (run tile_signoff_4) gives SIGNOFF FAIL with 22 groups passed: setup +2.0 ps, hold +8.7 ps, slew, the static drop (1.35% VDD, 1.65% VSS at the top, within 3% with the lane's) and DRC pass. Three items failed, each with a fix in the flow: one M3 corner-spacing marker between a new hold net and a held net, one clock pin's slew at the typical corner (65.02 ps against 60 ps), and the lane abstract of an older lane build. Run tile_route_6 rebuilt the tile with those fixes, placed and routed on the lane's tree-stage views so that it need not wait for the lane (0 router violations after 13 iterations, 1 h 42 min); its ECO round on the routed lane's views then stopped twice, once for memory and once when the router found a scan flop's SE pin without access point (DRT-1231, as on the lane), so no tile layout newer than run tile_route_5's has been signed off.
 - **Final revision.** The lane of the final revision (run lane_final_2) is placed in the frozen outline, its tree built and its detailed routing under way; its tile is not yet built, and nothing of the final revision is signed off.
 
 Lane figures come from runs lane_route_7 and lane_signoff_4 (scripts of commit 6bfc194, sign-off configuration of 3ae0caa); the rebuild repeats them. Tile figures come from runs tile_route_5 and tile_signoff_4 (scripts of commit 7b4944d), and flat timing from `make targets` on run tile_route_4 with the lane of run lane_route_6. The runs and their records are in `runs/`.
@@ -50,8 +50,8 @@ The following table compares the specification's targets, as the requirements gi
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
 Closed: the specification, interface and design review (DR-1 to DR-21), the Murphi and reference models, the full RTL of both revisions, the testbench (ten runs in both revisions, the join filter at full rate with its drop counter and resets between build and probe, mutants and coverage above their bars), scan chains stitched gate by gate, the lane's SRAM grids clear of the signal pins, the top grid (DR-20), the cloned clock gates (DR-21), the tile's setup, hold and drop at sign-off (run tile_signoff_4), `scan_en` timed in shift mode at both levels, the scan shift and four-state checks on the routed netlists, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
-Open against sign-off: the tile's three items of run tile_signoff_4, whose fixes wait for the ECO round and sign-off of run tile_route_6; flat timing, whose figures in `signoff/pending` are still those of run tile_route_4; the final revision's layouts and sign-off; and `make signoff` end to end, which has never been run whole.
-Further weaknesses: `make signoff` cannot meet six hours on this machine as built: memory allows no more than two detailed routes at once, so it runs two jobs of seven or eight threads, and by this session's stage times the four detailed routes fill about four hours of both, the four sign-offs about two, and the other stages about two and a half, so the graph would take eight to nine hours; the lane's detailed route (2 h 32 min, four full passes of 18 to 52 minutes) is the first cause, and padding its cells as the tile's were places legally in the frozen outline but costs 51 ps of setup at global placement and has not been routed (run lane_pad_1). The ECO round's hold buffers failed on the lane (a pin without access point, then 191 markers and 72 nets without wires), so the lane adds none unless hold after its swaps is negative. Sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
+Open against sign-off: the tile's three items of run tile_signoff_4, whose fixes wait for an ECO round that completes on a routed tile (run tile_route_6's did not); flat timing, whose figures in `signoff/pending` are still those of run tile_route_4; the final revision's layouts and sign-off; and `make signoff` end to end, which has never been run whole.
+Further weaknesses: `make signoff` cannot meet six hours on this machine as built: memory allows no more than two detailed routes at once, so it runs two jobs of seven or eight threads, and by this session's stage times the four detailed routes fill about four hours of both, the four sign-offs about two, and the other stages about two and a half, so the graph would take eight to nine hours; the lane's detailed route (2 h 32 min, four full passes of 18 to 52 minutes) is the first cause, and padding its cells as the tile's were places legally in the frozen outline but costs 51 ps of setup at global placement and has not been routed (run lane_pad_1). The ECO round's hold buffers now fail at both levels: with the nets inside the changed nets' route guides visible (17,186 at the tile), the router finds a scan flop's SE pin without access point (DRT-1231); the round's retry left the lane with 191 markers and 72 nets without wires and the tile's grew to 4,001 markers, so the lane adds no buffers unless hold after its swaps is negative, and the tile's round has no working form yet (runs lane_route_8 and tile_route_6). Sign-off's DRC draws a sample of windows (40 of 196 at the lane, 191 of 952 at the tile). One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
 ## Use
 
