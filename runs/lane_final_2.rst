@@ -43,6 +43,46 @@ requirements expect of the filter's path onto the bank arbiter's; the
 tree stage's repair meets it. Its slack on the routed lane is to be
 read from the lane's sign-off.
 
-The ECO round and the rest of the finish stage run on the scripts of
+The router ended with 0 violations after 8 iterations, in 2 h 33 min of
+wall time and 18 h 24 min of CPU at eight threads (peak 21.5 GB)::
+
+    iteration   0       1      2      3    4    5    6    7
+    markers     18,583  3,332  2,357  61   14   10   10   0
+    Total wire length = 359139 um.
+
+The ECO round and the rest of the finish stage ran on the scripts of
 commit e8822d8, which add hold buffers in the lane only when hold after
-the round's swaps is negative (run lane_route_8).
+the round's swaps is negative (run lane_route_8). The routed lane needed
+no repair::
+
+    setup_slow_before_ps         8.7
+    setup_fast_before_ps         48.5
+    hold_slow_before_ps          6.8
+    hold_fast_before_ps          6.6
+    slew_violations_before       0
+    hold_after_swaps_ps          6.6
+    repair                       none needed
+
+The final report's worst setup path at the slow corner runs from
+``u_run_heads/g_head[0].u_head/request`` to
+``u_run_heads/g_head[9].u_head/head_ended`` with +8.7 ps, so in the
+flow's timing the filter's drop path has at least +8.7 ps; its own slack
+was not read separately::
+
+    setup_wns_slow_ps        8.7
+    hold_wns_fast_ps         6.6
+    hold_wns_slow_ps         6.8
+    setup_wns_fast_ps        48.5
+
+3. DEF comparison
+=================
+
+``flow/def_compare.py`` on the final DEFs of runs lane_route_8 (base) and
+lane_final_2 (final)::
+
+    def_compare sjt_lane: base build/flow/lane/results/asap7/sjt_lane/base/6_final.def: 396 pins, 6 macros (4 fakeram_256x64, 2 fakeregfile_128x64)
+    def_compare sjt_lane: final build/flow/lane/results/asap7/sjt_lane/final/6_final.def: 396 pins, 6 macros (4 fakeram_256x64, 2 fakeregfile_128x64)
+    def_compare sjt_lane: PASS, die area, 396 pins and 6 macros identical
+
+The tile's final revision has no layout yet, so its comparison was not
+run.

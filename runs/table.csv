@@ -56,5 +56,5 @@ lane_final_1,sjt_lane,final,global route (start 50.75%; 44166 cells placed; deta
 lane_pad_1,sjt_lane,base,placement only (a site of padding each side; legal; setup -8.8 ps at global placement),41884,-8.8,-13.8,-1.2,,,,lane_route_8.rst
 lane_route_8,sjt_lane,base,GDS (rebuilt from synthesis; repeats lane_route_7; ECO round with hold buffers failed twice and ran with swaps only),,13.6,0,2.9,0,0,,lane_route_8.rst
 tile_route_6,sjt_tile,base,detailed route on the lane's tree-stage views (0 violations after 13 iterations); ECO round stopped once for memory and once after DRT-1231 on a scan flop's SE pin,,,,,0,0,,tile_route_6.rst
-lane_final_2,sjt_lane,final,detailed route under way (repeats lane_final_1 to the router's first pass),45375,-53.3,-865.3,-2.8,0,,,lane_final_2.rst
+lane_final_2,sjt_lane,final,GDS (0 router violations after 8 iterations; ECO round needed no repair; DEF comparison with lane_route_8 passes),45375,8.7,0,6.6,0,0,,lane_final_2.rst
 lane_signoff_5,sjt_lane,base,full sign-off of lane_route_8 (SIGNOFF PASS: 28 passed; figures equal to lane_signoff_4),,7.4,0,3.2,0,0,6951,lane_route_8.rst
