@@ -86,3 +86,27 @@ lane_final_2 (final)::
 
 The tile's final revision has no layout yet, so its comparison was not
 run.
+
+4. Sign-off run lane_final_signoff_1
+====================================
+
+``signoff run signoff/sjt_lane_final.toml -j 6 --record`` on this run's
+layout, with the frozen table's start at run lane_route_8's final DEF,
+gave SIGNOFF FAIL in 28 minutes, 28 groups passed (the frozen pins,
+ports and outline among them)::
+
+    SIGNOFF FAIL sjt_lane_final (not signed off): 28 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults, record
+    fail drop/VDD: 0.54014 % (at most 0.5), 3.78 mV at clkbuf_3_4_0_clk_regs (93.204, 87.75)
+
+Setup +8.702 ps and hold +5.943 ps over every mode and corner, 43.89 mW
+against the base lane's 42.65 mW, 359,139 um of wire. The VDD drop
+exceeds the lane's 0.5% share by 0.04 points at a clock buffer beside
+bank 1; VSS passed. The base lane drops 0.350% at a clock buffer by bank
+3 (run lane_signoff_5). The lane's grid at the banks' clock buffers is
+the place to strengthen; this was not done in this session. Both levels'
+drops added stay under the specification's 3% (0.54% and the top's
+1.35% of run tile_signoff_4), but the lane's own 0.5% limit is not met.
+
+The mutation run passed its bar with one control survivor in the flush
+engine (``u_partition.u_flush.follow`` stuck at 1 in ``!follow``), which
+needs a better test.

@@ -22,6 +22,29 @@ sjt_lane,setup_slack_ns,0.007352
 sjt_lane,synth_cells,43429
 sjt_lane,timed_endpoints,42094
 sjt_lane,wire_length_um,354028
+sjt_lane_final,bench_credit_latency,5
+sjt_lane_final,bench_cycles,30720
+sjt_lane_final,bench_filter_build_rate,1.9868
+sjt_lane_final,bench_filter_drop_count,12288
+sjt_lane_final,bench_filter_probe_rate,1.9885
+sjt_lane_final,bench_filter_rows_dropped,12288
+sjt_lane_final,bench_filter_rows_probed,24576
+sjt_lane_final,bench_merge_rate,0.9927
+sjt_lane_final,bench_partition_rate,1.9996
+sjt_lane_final,bench_steady_from_ns,4522.7
+sjt_lane_final,bench_steady_to_ns,19415.8
+sjt_lane_final,cell_area_um2,7305.92
+sjt_lane_final,core_area_um2,17839.4
+sjt_lane_final,die_area_um2,18421.2
+sjt_lane_final,excepted_endpoints,0
+sjt_lane_final,exceptions,1
+sjt_lane_final,hold_slack_ns,0.005943
+sjt_lane_final,period_ns,0.909
+sjt_lane_final,power_mw,43.8915
+sjt_lane_final,setup_slack_ns,0.008702
+sjt_lane_final,synth_cells,45375
+sjt_lane_final,timed_endpoints,43475
+sjt_lane_final,wire_length_um,359139
 sjt_tile,bench_credit_latency,5
 sjt_tile,bench_cycles,30720
 sjt_tile,bench_filter_build_rate,1.9868

@@ -16,7 +16,7 @@ The design is **not signed off**: the tile has not yet given SIGNOFF PASS, and t
 
 - **Lane, base revision.** Run lane_route_7 gave SIGNOFF PASS (run lane_signoff_4, 28 checks): setup +7.4 ps, hold +3.2 ps, a drop of 0.35% on VDD and 0.38% on VSS. Its build folder was lost with the machine, and run lane_route_8 rebuilt it from synthesis at commit 0b5d27a (finish stage at e8822d8): the same netlist, global route (442,446 um), detailed route (0 violations after 7 iterations, 2 h 32 min at eight threads) and ECO figures (setup +13.6 ps, hold +2.9 ps), and its sign-off (run lane_signoff_5) gives SIGNOFF PASS with every recorded figure equal to run lane_signoff_4's.
 - **Tile, base revision.** Run tile_route_5 (cloned clock gates, the stronger top grid, padded cells, frozen pins) routed with 0 violations, and its ECO round added 608 hold buffers with routing confined to the changed nets. Its sign-off (run tile_signoff_4) gives SIGNOFF FAIL with 22 groups passed: setup +2.0 ps, hold +8.7 ps, slew, the static drop (1.35% VDD, 1.65% VSS at the top, within 3% with the lane's) and DRC pass. Three items failed, each with a fix in the flow: one M3 corner-spacing marker between a new hold net and a held net, one clock pin's slew at the typical corner (65.02 ps against 60 ps), and the lane abstract of an older lane build. Run tile_route_6 rebuilt the tile with those fixes, placed and routed on the lane's tree-stage views so that it need not wait for the lane (0 router violations after 13 iterations, 1 h 42 min); its ECO round on the routed lane's views then stopped twice, once for memory and once when the router found a scan flop's SE pin without access point (DRT-1231, as on the lane), so no tile layout newer than run tile_route_5's has been signed off.
-- **Final revision.** The lane of the final revision (run lane_final_2) is routed to GDS in the frozen outline: 0 router violations after 8 iterations, setup +8.7 ps and hold +6.6 ps in the flow's final report with no ECO repair needed, and `flow/def_compare.py` finds its die area, 396 pins and 6 macros identical to the base lane's (run lane_route_8). The final revision's bench (`signoff run signoff/sjt_tile_final.toml --only lock,design,bench` in the CI trial of commit 695f928) drops 12,288 of 24,576 probed rows before the bank write, reads 12,288 from the drop counter over AHB-Lite, and sustains 1.9868 records per cycle building and 1.9885 probing. The lane's sign-off had not ended when these figures were written, the final tile is not built, and nothing of the final revision is signed off.
+- **Final revision.** The lane of the final revision (run lane_final_2) is routed to GDS in the frozen outline: 0 router violations after 8 iterations, setup +8.7 ps and hold +6.6 ps in the flow's final report with no ECO repair needed, and `flow/def_compare.py` finds its die area, 396 pins and 6 macros identical to the base lane's (run lane_route_8). The final revision's bench (`signoff run signoff/sjt_tile_final.toml --only lock,design,bench` in the CI trial of commit 695f928) drops 12,288 of 24,576 probed rows before the bank write, reads 12,288 from the drop counter over AHB-Lite, and sustains 1.9868 records per cycle building and 1.9885 probing. The final lane's sign-off (run lane_final_signoff_1) gives SIGNOFF FAIL with 28 groups passed, the frozen pins, ports and outline among them: setup +8.7 ps and hold +5.9 ps pass, and the static drop on VDD is 0.540% against the lane's 0.5% share, at a clock buffer beside bank 1 (VSS passes). The final tile is not built, and nothing of the final revision is signed off.
 
 Lane figures come from runs lane_route_7 and lane_signoff_4 (scripts of commit 6bfc194, sign-off configuration of 3ae0caa); the rebuild repeats them. Tile figures come from runs tile_route_5 and tile_signoff_4 (scripts of commit 7b4944d), and flat timing from `make targets` on run tile_route_4 with the lane of run lane_route_6. The runs and their records are in `runs/`.
 
