@@ -34,3 +34,6 @@ foreach master {fakeram_256x64 fakeregfile_128x64} {
     }
 }
 sjt_require_macro_vias $sjt_srams 1.0
+
+# Every M2 rail is fed from the straps at short intervals (rail_feeds.tcl)
+source $::env(SJT_ROOT)/flow/scripts/rail_feeds.tcl

@@ -38,14 +38,29 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # lane_signoff_2's markers read in the tile's GDS). The first and last
 # straps stand at least 1 um from the pin edge in every orientation, which
 # check_grid.tcl holds for every SRAM.
+#
+# The halo is where the standard-cell grid's M5 straps stop short of a
+# macro. At 2 um on every side, the straps under a macro's north or south
+# edge ended below the top rail of the last row (the rows stop 2 um from
+# the macro too), so that rail had no via to M5 along the macro's whole
+# width: the final lane's static drop on VDD was 0.540% at a clock buffer
+# on that rail under bank 1 (run lane_final_signoff_1), against the lane's
+# 0.5%. SJT_MACRO_GRID_HALO is {left bottom right top}; 1 um at the north
+# and south edges lets the straps reach that rail, and rail_feeds.tcl holds
+# every rail's feeds. The pin edges keep 2 um.
+if {[info exists ::env(SJT_MACRO_GRID_HALO)]} {
+    set sjt_macro_halo $::env(SJT_MACRO_GRID_HALO)
+} else {
+    utl::error FLW 933 "SJT_MACRO_GRID_HALO is not set"
+}
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE \
-    -halo {2 2 2 2}
+    -halo $sjt_macro_halo
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 define_pdn_grid -name run_buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-    -halo {2 2 2 2}
+    -halo $sjt_macro_halo
 add_pdn_stripe -grid run_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid run_buffers -layers {M4 M5}
 add_pdn_connect -grid run_buffers -layers {M5 M6}

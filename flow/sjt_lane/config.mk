@@ -69,6 +69,12 @@ export MACRO_PLACEMENT_TCL = $(SJT_FLOW)/scripts/lane_macros.tcl
 export POST_FLOORPLAN_TCL  = $(SJT_FLOW)/scripts/post_floorplan.tcl
 export PDN_TCL             = $(SJT_FLOW)/scripts/lane_pdn.tcl
 export POST_PDN_TCL        = $(SJT_FLOW)/scripts/check_grid.tcl
+# Where the cell grid's straps stop short of a macro, {left bottom right
+# top}: 1 um at the north and south edges lets them reach the last row's
+# top rail (lane_pdn.tcl). Every M2 rail is fed at most a strap pitch and
+# a little apart (check_grid.tcl).
+export SJT_MACRO_GRID_HALO  = 2 1 2 1
+export SJT_RAIL_FEED_GAP_UM = 2.8
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
