@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=merge_rate",
       "+test=partition_workload",
+      "+test=partition_flush",
       "+test=join_skew",
       "+test=join_ends",
       "+test=egress_ins",

@@ -418,6 +418,31 @@ def join_cases():
 
 
 # ---------------------------------------------------------------------------
+# Flush of partial segments in one lane
+# ---------------------------------------------------------------------------
+
+
+def flush_cases():
+    rng = random.Random(59)
+
+    # Every key goes to lane 0, and each of its 64 buckets ends the input with a partial segment. Three
+    # segments in four hold two records and the rest three, so nothing leaves before the input ends
+    # and the flush engine changes segment at least once in every three reads.
+    pools = {}
+    while len(pools) < model.BUCKETS or min(len(keys) for keys in pools.values()) < 2:
+        key = rng.getrandbits(32)
+        if model.lane_of(key) == 0:
+            pools.setdefault(model.bucket_of(key), []).append(key)
+    keys = []
+    for bucket in range(model.BUCKETS):
+        keys += [rng.choice(pools[bucket]) for _ in range(rng.choice((2, 2, 2, 3)))]
+    rng.shuffle(keys)
+    records = [model.record(key, 0x4000 + index) for index, key in enumerate(keys)]
+    partition_case("partition_flush", records, 0x26, 0x4B, 0)
+    write_expected("partition_flush", model.partition(records)[0])
+
+
+# ---------------------------------------------------------------------------
 # Egress cases for a two-record receiver
 # ---------------------------------------------------------------------------
 
@@ -447,6 +472,7 @@ def main():
     merge_cases()
     partition_cases()
     join_cases()
+    flush_cases()
     pair_cases()
 
 

@@ -86,6 +86,9 @@ module sjt_tile_tb;
     localparam real          MERGE_RATE_MIN     = 0.98;
     localparam real          PARTITION_RATE_MIN = 1.96;
     localparam int           CREDIT_LATENCY_MAX = 8;
+    // With an egress that takes each beat at once, a lane's skid FIFO lowers its registered ready only
+    // after three cycles high, so it holds the flush engine in one cycle of four at most
+    localparam int           SKID_HOLD_PERIOD   = 4;
 
     // A partner's record lands from 8 cycles before to 2 cycles after the ending run's last record
     localparam int           GRANT_OFFSET_FIRST = -8;
@@ -1116,6 +1119,26 @@ module sjt_tile_tb;
         rate_out = real'(meter_out_at_in_high - meter_out_at_in_low) / real'(meter_in_high_edge - meter_in_low_edge);
     endfunction
 
+    // Record beats of one lane, told apart by the lane bits of egr_chan
+    bit     flush_meter_on = 1'b0;
+    int     flush_lane = 0;
+    int     flush_records = 0;
+    int     flush_beats = 0;
+    longint flush_first_edge = 0;
+    longint flush_last_edge = 0;
+
+    always @(posedge clk) begin
+        if (flush_meter_on && egr_valid === 1'b1 && egr_last === 1'b0 && egr_keep != 2'b00
+            && int'(egr_chan[7:6]) == flush_lane) begin
+            if (flush_beats == 0) begin
+                flush_first_edge = clk_edge;
+            end
+            flush_last_edge = clk_edge;
+            flush_beats += 1;
+            flush_records += int'(egr_keep[0]) + int'(egr_keep[1]);
+        end
+    end
+
     // -----------------------------------------------------------------------
     // AHB-Lite master
     // -----------------------------------------------------------------------
@@ -1772,6 +1795,45 @@ module sjt_tile_tb;
         end_case(1'b0, 1'b1);
         idle_percent = 0;
         check_grants();
+    endtask
+
+    // Lane 0 alone, with 64 partial segments of two or three records, so its flush engine is the
+    // bottleneck from the end of the input on and changes segment every two or three reads. Reading a
+    // record a cycle, the engine sends its first beat with its second record and its last beat with its
+    // last record, so the beats span the records less two, plus one cycle for each cycle without a
+    // read. The skid FIFO may take one cycle in four, and a beat held through such a cycle can move the
+    // last edge by one. Every other cycle lost is the engine's own, such as an idle cycle between two
+    // segments.
+    task automatic test_partition_flush();
+        int span;
+        int lost;
+        int limit;
+        answer_delay = 2;
+        flush_lane = 0;
+        flush_records = 0;
+        flush_beats = 0;
+        flush_meter_on = 1'b1;
+        start_case("partition_flush", "partition_flush", CREDITS_AMPLE);
+        end_case(1'b0, 1'b1);
+        flush_meter_on = 1'b0;
+        check_grants();
+
+        span = int'(flush_last_edge - flush_first_edge);
+        lost = span - (flush_records - 2);
+        limit = (span + SKID_HOLD_PERIOD - 1) / SKID_HOLD_PERIOD + 1;
+        $display("partition_flush: lane %0d sent %0d records in %0d beats over %0d cycles", flush_lane, flush_records,
+                 flush_beats, span);
+        $display("partition_flush: %0d cycles without a read, limit %0d", lost, limit);
+        $display("FIGURE flush_span_cycles %0d", span);
+        $display("FIGURE flush_lost_cycles %0d", lost);
+        if (flush_records != expect_total) begin
+            fail($sformatf("partition_flush: lane %0d sent %0d of %0d records", flush_lane, flush_records,
+                           expect_total));
+        end
+        if (lost > limit) begin
+            fail($sformatf("partition_flush: %0d records over %0d cycles, %0d cycles without a read, more than %0d",
+                           flush_records, span, lost, limit));
+        end
     endtask
 
     task automatic test_join_skew();
@@ -2786,6 +2848,9 @@ module sjt_tile_tb;
                 probe_credit_latency();
                 test_partition_workload();
                 test_partition_chains();
+            end
+            "partition_flush": begin
+                test_partition_flush();
             end
             "join_skew": begin
                 probe_credit_latency();
