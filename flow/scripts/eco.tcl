@@ -31,7 +31,6 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 set ::sjt_eco_odb  $::env(RESULTS_DIR)/5_3_eco.odb
 set ::sjt_eco_spef $::env(RESULTS_DIR)/5_3_eco.spef
-set ::sjt_eco_def  $::env(RESULTS_DIR)/5_3_eco.def
 
 proc sjt_extract {odb} {
     set ::env(ECO_ODB) $odb
@@ -265,24 +264,6 @@ proc sjt_wiring {} {
     return $wiring
 }
 
-# Shapes of a net's wire, to find the visible nets that the router moved
-proc sjt_geometry {net} {
-    set shapes {}
-    if {[$net getWire] ne "NULL"} {
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        set path_itr [odb::dbWirePathItr]
-        $path_itr begin [$net getWire]
-        while {[$path_itr getNextPath $path]} {
-            while {[$path_itr getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    lsort $shapes
-}
-
 # Slew: a faster flavour has a larger input capacitance, so the setup
 # swaps can push a shared driver over its slew limit (29 pins of one select
 # net in run tile_signoff_3). Those drivers are repaired with the hold
@@ -461,7 +442,18 @@ if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_s
             lappend locked $inst
         }
     }
+
+    # A new cell that abuts another joins its row group in the router's pin
+    # access, and a hold buffer beside a scan flop left the flop's SE pin
+    # without an access point (DRT-1231 in run tile_route_6). New and
+    # resized cells keep one site clear on either side.
+    dict for {name inst} $moved {
+        dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
+    dict for {name inst} $moved {
+        dpl::set_padding_inst $inst 0 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -476,6 +468,24 @@ if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_s
             }
         }
     }
+
+    # Nets whose pins the router found without access point in an earlier
+    # attempt of this stage are routed anew as well (see below)
+    set ::sjt_reroute_file $::env(RESULTS_DIR)/5_3_eco_reroute.txt
+    set reroute_earlier 0
+    if {[file exists $::sjt_reroute_file]} {
+        set stream [open $::sjt_reroute_file]
+        foreach name [split [string trim [read $stream]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 951 "net $name of [file tail $::sjt_reroute_file] is not in the database"
+            }
+            dict set changed $name $net
+            incr reroute_earlier
+        }
+        close $stream
+    }
+    puts $figures [format "%-28s %d" nets_rerouted_for_access $reroute_earlier]
     dict for {name net} $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -500,227 +510,13 @@ if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_s
     puts $figures [format "%-28s %d" nets_stripped_by_repair $stripped]
     puts $figures [format "%-28s %d" nets_rerouted [dict size $changed]]
 
-    # The detailed router's first pass opens every worker that holds a
-    # routed net, which walked the whole block for a few new nets. Every
-    # net away from the change is therefore made special for the route,
-    # with its wires, vias and patches copied as its own special wires: the
-    # router and its pin access then see the changed nets only, and keep
-    # clear of the rest. Nets with M1 or M2 over a new or resized cell stay
-    # visible, since the router must be free to move them (held wires over
-    # new buffers' pins left 20 shorts that it could not mend).
-    # Patches are read from a DEF, since the wire path iterator skips them.
-    # The router stops on the guides of a special net (DRT-0218), and its
-    # write-back drops the wires of special nets, so guides and wires are
-    # taken off those nets for the route and put back after.
+    # The changed nets are routed by the detailed router on the routed
+    # database, with every other net's wire in place and visible: the
+    # router keeps a wire unless a marker stands on it. An earlier form held
+    # the nets away from the change as special nets so that the router saw
+    # the changed nets only, but its first pass still walked the whole tile
+    # (14 minutes in run tile_route_6).
     set wiring_before [sjt_wiring]
-
-    # New and resized cells, a tenth of a micron around, by 2 um tiles
-    set micron [$block getDbUnitsPerMicron]
-    set tile [expr {2 * $micron}]
-    set reach [expr {$micron / 10}]
-    set near {}
-    dict for {name inst} $moved {
-        set box [$inst getBBox]
-        set x1 [expr {[$box xMin] - $reach}]
-        set y1 [expr {[$box yMin] - $reach}]
-        set x2 [expr {[$box xMax] + $reach}]
-        set y2 [expr {[$box yMax] + $reach}]
-        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-                dict lappend near $x,$y [list $x1 $y1 $x2 $y2]
-            }
-        }
-    }
-
-    proc sjt_near {near tile x1 y1 x2 y2} {
-        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-                if {![dict exists $near $x,$y]} {
-                    continue
-                }
-                foreach box [dict get $near $x,$y] {
-                    lassign $box bx1 by1 bx2 by2
-                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
-                        return 1
-                    }
-                }
-            }
-        }
-        return 0
-    }
-
-    # A box of odd width stops dbSBox::create unless its direction is given
-    proc sjt_held_box {swire layer x1 y1 x2 y2} {
-        if {$x2 - $x1 >= $y2 - $y1} {
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 1 [expr {$y2 - $y1}]
-        } else {
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 2 [expr {$x2 - $x1}]
-        }
-    }
-
-    # The router does not check corner spacing against held wires (a new
-    # hold net stood 18 nm from a held scan_en net on M3 in run
-    # tile_signoff_4), so every net with a shape in a changed net's route
-    # guide, on the guide's layer, stays visible too. The router's own
-    # checker over the changed nets' area needed 31 GB on the tile.
-    set guide_tile [expr {2 * $micron}]
-    set guide_near {}
-    dict for {name net} $changed {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set layer [[$guide getLayer] getName]
-            set x1 [expr {[$box xMin] - $reach}]
-            set y1 [expr {[$box yMin] - $reach}]
-            set x2 [expr {[$box xMax] + $reach}]
-            set y2 [expr {[$box yMax] + $reach}]
-            for {set x [expr {$x1 / $guide_tile}]} {$x <= $x2 / $guide_tile} {incr x} {
-                for {set y [expr {$y1 / $guide_tile}]} {$y <= $y2 / $guide_tile} {incr y} {
-                    dict lappend guide_near $layer,$x,$y [list $x1 $y1 $x2 $y2]
-                }
-            }
-        }
-    }
-
-    proc sjt_in_guide {guide_near tile layer x1 y1 x2 y2} {
-        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-                if {![dict exists $guide_near $layer,$x,$y]} {
-                    continue
-                }
-                foreach box [dict get $guide_near $layer,$x,$y] {
-                    lassign $box bx1 by1 bx2 by2
-                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
-                        return 1
-                    }
-                }
-            }
-        }
-        return 0
-    }
-
-    # A pin of a visible net can lose every access point to the held
-    # wires around it (DRT-1231 on a scan flop's SE pin of run
-    # lane_route_8, a net that the round did not change). The route then
-    # runs again with that net's wire destroyed and every net with a shape
-    # within a micron of the pin's cell visible, at most three times.
-    set access_near {}
-    set access_retries 0
-    proc sjt_access_near {access_near tile x1 y1 x2 y2} {
-        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-                if {![dict exists $access_near $x,$y]} {
-                    continue
-                }
-                foreach box [dict get $access_near $x,$y] {
-                    lassign $box bx1 by1 bx2 by2
-                    if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
-                        return 1
-                    }
-                }
-            }
-        }
-        return 0
-    }
-    while 1 {
-    write_def $::sjt_eco_def
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set path_itr [odb::dbWirePathItr]
-    set hidden {}
-    set neighbours {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set shapes {}
-        set visible 0
-        $path_itr begin [$net getWire]
-        while {!$visible && [$path_itr getNextPath $path]} {
-            while {[$path_itr getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set point [odb::dbWirePathShape_point_get $path_shape]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set level [[$via getBottomLayer] getRoutingLevel]
-                    lappend shapes [list $via [$point getX] [$point getY]]
-                } else {
-                    set level [[$shape getTechLayer] getRoutingLevel]
-                    lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                    if {[sjt_in_guide $guide_near $guide_tile [[$shape getTechLayer] getName] \
-                             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                        set visible 1
-                        break
-                    }
-                }
-                if {$level <= 2 && [sjt_near $near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                    set visible 1
-                    break
-                }
-                if {[sjt_access_near $access_near $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                    set visible 1
-                    break
-                }
-            }
-        }
-        if {$visible} {
-            dict set neighbours [$net getName] [sjt_geometry $net]
-            continue
-        }
-        set swire [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-            if {[llength $shape] == 3} {
-                odb::dbSBox_create $swire {*}$shape STRIPE
-            } else {
-                sjt_held_box $swire {*}$shape
-            }
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-        set wire [$net getWire]
-        $wire detach
-        dict set hidden $net [list $wire $guides]
-        $net setSpecial
-    }
-    puts $figures [format "%-28s %d" neighbour_nets_visible [dict size $neighbours]]
-
-    set tech [$db getTech]
-    set def [open $::sjt_eco_def r]
-    set in_nets 0
-    set swire NULL
-    while {[gets $def line] >= 0} {
-        if {!$in_nets} {
-            set in_nets [string match "NETS *" $line]
-            continue
-        }
-        if {[string match "END NETS*" $line]} {
-            break
-        }
-        if {[regexp {^\s*- (\S+)} $line -> name]} {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 973 "net $name of $::sjt_eco_def is not in the database"
-            }
-            set swire NULL
-            if {[dict exists $hidden $net]} {
-                set swire [lindex [$net getSWires] 0]
-            }
-        } elseif {$swire ne "NULL"
-                  && [regexp {(?:NEW|ROUTED|FIXED)\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
-                          $line -> layer x y x1 y1 x2 y2]} {
-            sjt_held_box $swire [$tech findLayer $layer] \
-                [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-        }
-    }
-    close $def
 
     # The router writes back access points only for the pins it accessed,
     # and stopped in dbITerm::setAccessPoint (SIGSEGV) on the routed
@@ -753,91 +549,63 @@ if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_s
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args OR_K -or_k 1
+
+    # A routed net that the round did not change can stop the route with a
+    # pin whose access points all lie outside the router's window
+    # (DRT-1231, seen at both levels). The router keeps its own copy of the
+    # design within a session, so such nets are listed for the next attempt
+    # of the stage, which destroys their wires with the changed nets'. The
+    # same pin stopped the route with the other nets held and with them
+    # visible (run tile_route_6).
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set route_log [utl::teeStringEnd]
-    dict for {net held} $hidden {
-        lassign $held wire guides
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {![string match *DRT-1231* $message] || $pins eq {}} {
+            error $message
         }
-        $net clearSpecial
-        $wire attach $net
-        foreach guide $guides {
-            lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $to_term
-        }
-    }
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![string match *DRT-1231* $message] || $pins eq {} || $access_retries >= 3} {
-        error $message
-    }
-    incr access_retries
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            utl::error FLW 974 "pin $pin of DRT-1231 is not in the database"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set changed [$net getName] $net
-        set box [[$iterm getInst] getBBox]
-        set x1 [expr {[$box xMin] - $micron}]
-        set y1 [expr {[$box yMin] - $micron}]
-        set x2 [expr {[$box xMax] + $micron}]
-        set y2 [expr {[$box yMax] + $micron}]
-        for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-            for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-                dict lappend access_near $x,$y [list $x1 $y1 $x2 $y2]
+        set stream [open $::sjt_reroute_file a]
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
             }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 952 "pin $pin of DRT-1231 is not in the database"
+            }
+            puts $stream [[$iterm getNet] getName]
+            utl::warn FLW 953 "$pin had no access point, its net [[$iterm getNet] getName] is routed anew next time"
         }
-        utl::warn FLW 975 "route again: $pin had no access point, its net [$net getName] is routed anew"
+        close $stream
+        utl::error FLW 954 "the ECO route stopped on [expr {[llength $pins] / 2}] pins without access point,\
+            listed in [file tail $::sjt_reroute_file] for the next attempt"
     }
-    }
-    puts $figures [format "%-28s %d" access_retries $access_retries]
     set violations [detailed_route_num_drvs]
     set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
-    # Hidden nets must come back with their own wires, and no net that had
-    # a wire may be left without one
+    # No net that had a wire may be left without one. Unchanged nets that
+    # the router rewired are counted.
     set open {}
-    set moved_away {}
+    set rewired 0
     dict for {name wiring} [sjt_wiring] {
         if {$wiring eq {} && [dict exists $wiring_start $name] && [dict get $wiring_start $name] ne {}} {
             lappend open $name
-        } elseif {![dict exists $changed $name] && ![dict exists $neighbours $name]
+        } elseif {![dict exists $changed $name]
                   && [dict exists $wiring_before $name] && [dict get $wiring_before $name] ne $wiring} {
-            lappend moved_away $name
-        }
-    }
-    if {[llength $open] || [llength $moved_away]} {
-        utl::error FLW 972 "after the ECO route [llength $open] nets have no wire and [llength $moved_away]\
-            hidden nets were rewired, [lindex [concat $open $moved_away] 0] first"
-    }
-    set rewired 0
-    dict for {name geometry} $neighbours {
-        if {[sjt_geometry [$block findNet $name]] ne $geometry} {
             incr rewired
         }
     }
+    if {[llength $open]} {
+        utl::error FLW 972 "after the ECO route [llength $open] nets have no wire, [lindex $open 0] first"
+    }
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
-    puts $figures [format "%-28s %d" neighbour_nets_rewired $rewired]
+    puts $figures [format "%-28s %d" unchanged_nets_rewired $rewired]
     puts $figures [format "%-28s %d" router_violations $violations]
     puts $figures [format "%-28s %d" antenna_violations $antennas]
     puts $figures [format "%-28s %.0f" route_wall_s $route_seconds]
-    utl::info FLW 968 "ECO route: [dict size $changed] nets routed again, $rewired of\
-        [dict size $neighbours] visible neighbours rewired, [dict size $hidden] nets held,\
-        $violations violations, $antennas antenna violations, [format %.0f $route_seconds] s"
+    utl::info FLW 968 "ECO route: [dict size $changed] nets routed again, $rewired unchanged nets\
+        rewired, $violations violations, $antennas antenna violations, [format %.0f $route_seconds] s"
     if {$violations || $antennas} {
         utl::error FLW 969 "the ECO route left $violations violations and $antennas antenna violations"
     }
@@ -892,4 +660,4 @@ if {$open_supplies} {
 }
 
 close $figures
-file delete $::sjt_eco_spef $::sjt_eco_odb $::sjt_eco_def
+file delete $::sjt_eco_spef $::sjt_eco_odb

@@ -106,6 +106,14 @@ tile-finish: tile-route
 # fails if any pin or the size differs). ORFS's do- targets are used past
 # the view change, since its stage rules would otherwise redo synthesis on
 # the newer Liberty files.
+
+# The ECO round runs again, at most three times, while its route stops on
+# pins without access point; each attempt routes those pins' nets anew
+eco_attempts = for attempt in 1 2 3; do \
+	    $(1) do-5_3_fillcell && break; \
+	    test -s $(2)/5_3_eco_reroute.txt -a $$attempt -lt 3 || exit 1; \
+	done
+
 .PHONY: tile-droute tile-eco tile-droute-final tile-eco-final
 tile-droute: tile-cts
 	$(TILE_BASE) do-5_1_grt do-5_2_route
@@ -113,7 +121,9 @@ tile-droute: tile-cts
 tile-eco:
 	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib
 	$(MAKE) tile-views $(LANE_ROUTED)
-	$(TILE_BASE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	rm -f $(TILE_RESULTS)/base/5_3_eco_reroute.txt
+	$(call eco_attempts,$(TILE_BASE),$(TILE_RESULTS)/base)
+	$(TILE_BASE) do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
 
@@ -123,7 +133,9 @@ tile-droute-final: tile-cts-final
 tile-eco-final:
 	rm -f $(TILE_LANE_VIEWS)/final/sjt_lane_slow.lib
 	$(MAKE) tile-views-final $(LANE_ROUTED_FINAL)
-	$(TILE_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	rm -f $(TILE_RESULTS)/final/5_3_eco_reroute.txt
+	$(call eco_attempts,$(TILE_FINAL),$(TILE_RESULTS)/final)
+	$(TILE_FINAL) do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=final
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
 
