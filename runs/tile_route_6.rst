@@ -126,7 +126,37 @@ moved the final lane to its ECO stage, whose process pattern
 this run exists, and the tile has no layout newer than run tile_route_5's
 that sign-off has read.
 
-6. Stage times
+6. ECO trials on a copy
+=======================
+
+The routed database of this run was copied to ``build/exp/tile6`` and the
+round run on it twice more, with the other nets no longer held as
+special wires: every net keeps its wire and stays visible, and only the
+changed nets lose theirs (commit 966c05b's form, before its stage-level
+retry).
+
+==============================  ===========================================
+Trial                           Result
+==============================  ===========================================
+every net visible               DRT-1231 on the same SE pin, at 80% to 90% of
+                                the first pass (1,865 markers), after 25 min
+the same, new and resized       DRT-1231 on the same SE pin (1,934 markers at
+cells padded by one site        the same point)
+==============================  ===========================================
+
+The held nets were therefore not the cause, and neither was a new cell
+abutting the flop. The pin's net (``net8492``, 48 ``scan_en`` sinks)
+was not changed by the round. The router raises DRT-1231 when a worker
+takes in a pin, through a routed net's wires in its window, none of
+whose access points lie inside that window. Within one session the
+router keeps its own copy of the design, and the in-session retry of
+both trials restarted from the failed pass's markers (1,934 at 10%), so
+destroying the net's wire between two calls did not reach the router.
+The round now lists such nets and the stage runs again with their wires
+destroyed with the changed nets' (commit 966c05b); the first trial's
+retry was stopped at 30% and the second's was not started.
+
+7. Stage times
 ==============
 
 Wall time of each stage at seven threads, beside the lane's runs:
