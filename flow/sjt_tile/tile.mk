@@ -127,6 +127,17 @@ tile-eco:
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
 
+# Sign-off's last hold misses, by a slower flavour of each endpoint's
+# driver (flow/scripts/hold_swaps.tcl). TILE_HOLD_REPORTS names sign-off's
+# hold reports that show them.
+TILE_HOLD_REPORTS ?=
+.PHONY: tile-hold-swaps
+tile-hold-swaps:
+	$(TILE_BASE) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_swaps.tcl 'SJT_HOLD_REPORTS=$(TILE_HOLD_REPORTS)'
+	$(TILE_BASE) do-finish do-gds
+	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
+
 tile-droute-final: tile-cts-final
 	$(TILE_FINAL) do-5_1_grt do-5_2_route
 
