@@ -9,10 +9,10 @@ Design review
 1. Result
 =========
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
+The plan was reviewed against the requirements before design work.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the lane's grid at the banks' north and south edges.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -152,3 +152,9 @@ The Status column says whether that test or run has been carried out, and where 
      - Each gate on ``clk`` drives its registers directly from beside them: groups of at most 12 registers, a clone of the gate (ICGx5) at each group's centre, the clones of one gate on one branch buffer, and the balancing delay above the gates. Setup repair after the tree raises the gates' setup times by half, so that the enables keep margin through routing.
      - Gate enable slack at global route, run tile_route_5 (+14.2 ps on placement parasitics, +4.4 ps on the global route's); then sign-off on its routed layout.
      - changed in the flow; the aim of +10 ps is met on placement parasitics only; on the routed tile of run tile_route_5, after its ECO round, sign-off's setup over every endpoint, the gate enables included, passes with +2.0 ps worst (run tile_signoff_4)
+   * - DR-22
+     - The plan's lane grid stops the cell grid's M5 straps 2 um from every SRAM, and the rows stop 2 um from it too. Under a bank's north or south edge the straps then ended below the top rail of the last row, so that rail had no via to M5 along the bank's whole width (24.3 um under banks 0 and 1). The final lane dropped 0.540% on VDD at a clock buffer on that rail under bank 1 (run lane_final_signoff_1) against the lane's 0.5%.
+     - medium
+     - The straps stop 1 um from an SRAM's north and south edges and 2 um from its pin edges, so they reach that rail, in both revisions. Every M2 rail must be fed from the straps at most 2.8 um apart, a little over the strap pitch (``rail_feeds.tcl``, after the grid of every lane build).
+     - ``rail_feeds.tcl`` on both revisions' earlier grids (fails, 2 stretches of 24.3 um) and on the new grid (passes, 1,139 rails); the final lane rebuilt on it (run lane_final_3) and its sign-off.
+     - fixed in the lane's grid; the check passes on run lane_final_3's grid; the base lane in the build folder (run lane_route_8) has the earlier grid until it is rebuilt
