@@ -94,3 +94,40 @@ detailed route                  1 h 30 min    0 violations after 13 iterations
 ECO round                       58 min 35 s   route 50 min, one attempt
 fill and final report           6 min 3 s
 ==============================  ============  ========================================
+
+5. Targets and flat timing
+==========================
+
+``make targets`` on this run's final netlist and SPEF with the lane of
+run lane_route_8 (both levels flat, in sta, one corner a session)
+passes every script::
+
+    setup_slack_func_slow_ps             3.9
+    hold_slack_func_slow_ps              3.2
+    setup_slack_func_fast_ps             266.4
+    hold_slack_func_fast_ps              0.5
+    hold_slack_shift_slow_ps             3.2
+    hold_slack_shift_fast_ps             0.5
+    FLAT_TIMING PASS
+    clock_insertion_max_ps               488.5
+    clock_skew_ps                        79.4
+    clock_insertion_max_fast_ps          326.5
+    clock_skew_fast_ps                   55.5
+    CLOCK_INSERTION PASS
+    start_utilization_pct                48.64
+    UTILIZATION PASS
+    channel_west_um                      11.976
+    channel_east_um                      11.976
+    CHANNELS PASS
+    lane_slvt_share_pct                  22.95
+    top_slvt_share_pct                   16.78
+    tile_slvt_share_pct                  21.85
+    SLVT_SHARE PASS
+    tile_ports_misplaced                 0
+    PIN_SIDES PASS
+
+The flat figures were taken after the hold swap. 3,026 drivers per
+corner carry no parasitics; none of them drives a load
+(``unannotated_loaded_drivers`` 0). Flat timing's rows in
+``signoff/pending`` (setup -16.6 ps and hold -15.8 ps of run
+tile_route_4) are removed.
