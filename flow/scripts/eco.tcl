@@ -617,7 +617,37 @@ if {$setup_before < 0 || $rerouted} {
         write_db $::sjt_eco_odb
         sjt_extract $::sjt_eco_odb
     }
-    sjt_eco_figures $figures after
+    set slack_after [sjt_eco_figures $figures after]
+
+    # The buffers and their route can leave a hold miss of a few ps (-1.5 ps
+    # at the fast corner on a scan path in run tile_route_7). The driver of
+    # each such endpoint goes one threshold voltage slower where its setup
+    # allows, which keeps every wire.
+    set hold_after [tcl::mathfunc::min [dict get $slack_after hold_slow] [dict get $slack_after hold_fast]]
+    if {$rerouted && $hold_after < 0} {
+        set late_swaps 0
+        foreach pin [sjt_hold_endpoints] {
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
+                && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $slower]
+            set output [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+            if {[get_property $output slack_max] < 0} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
+            incr late_swaps
+        }
+        puts $figures [format "%-28s %d" hold_drivers_swapped_late $late_swaps]
+        sjt_eco_figures $figures after_swaps
+    }
 } else {
     puts $figures "repair                       none needed"
 }
