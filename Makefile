@@ -62,6 +62,12 @@ place-lane: gp-lane
 place-lane-final: gp-lane-final
 	$(LANE_FINAL) place
 
+# The ECO round after the detailed route runs again while its route stops
+# on pins without access point (eco_attempts, flow/sjt_tile/tile.mk), unless
+# its database is newer than the route's
+lane_eco = test $(2)/5_3_fillcell.odb -nt $(2)/5_2_route.odb || { \
+	    rm -f $(2)/5_3_eco_reroute.txt; $(call eco_attempts,$(1),$(2)); }
+
 # Clock tree, routing and GDS of the base revision
 .PHONY: cts-lane route-lane finish-lane
 cts-lane: place-lane
@@ -69,6 +75,8 @@ cts-lane: place-lane
 	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane base
 
 route-lane: cts-lane
+	$(LANE_BASE) 5_2_route
+	$(call lane_eco,$(LANE_BASE),$(LANE_RESULTS)/base)
 	$(LANE_BASE) route
 	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane base
 
@@ -83,6 +91,8 @@ cts-lane-final: place-lane-final
 	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane final
 
 route-lane-final: cts-lane-final
+	$(LANE_FINAL) 5_2_route
+	$(call lane_eco,$(LANE_FINAL),$(LANE_RESULTS)/final)
 	$(LANE_FINAL) route
 	$(PYTHON) flow/stamp.py record $(LANE_WORK) sjt_lane final
 
