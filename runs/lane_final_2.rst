@@ -110,3 +110,37 @@ drops added stay under the specification's 3% (0.54% and the top's
 The mutation run passed its bar with one control survivor in the flush
 engine (``u_partition.u_flush.follow`` stuck at 1 in ``!follow``), which
 needs a better test.
+
+The bench run ``partition_flush`` (commit f1cef92) now catches that
+mutant: the real RTL loses 33 rows against a limit of 46, the mutant 91
+against 61. Both revisions' lanes were run with it against their
+mutants (30 of 30 killed) and controls (20 of 20).
+
+5. Run lane_final_3: the final lane on the new grid, stopped
+============================================================
+
+The final lane was built again from its floorplan with the grid of
+commit 45681ed (the banks' macro grids with a halo of 2 um north and
+south, so that the lane's M5 straps reach the top rail of the last row
+under each bank; DR-22), at seven threads beside the tile's ECO round:
+
+==============================  ==============================================
+Stage                           Result
+==============================  ==============================================
+floorplan and grid              rail feed check passes (1,139 rails)
+placement                       16 min
+clock tree and repair           8 min
+global route                    451,780 um, no overflow
+detailed route                  0 violations after 8 iterations
+                                (18,427, 3,111, 2,583, 62, 14, 11, 11, 0),
+                                2 h 33 min including 33 min held stopped
+                                while the tile's round needed the memory
+ECO round                       21 slew violations repaired, 79 hold
+                                buffers (margin 10 ps, since the round
+                                reroutes), 156 nets to reroute
+==============================  ==============================================
+
+The machine was shut down while the round's route ran, and its build
+folder was lost with it; no figure after the route's start was read.
+Run lane_final_4 builds the final lane again from synthesis on the same
+grid.

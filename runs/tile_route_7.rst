@@ -131,3 +131,18 @@ corner carry no parasitics; none of them drives a load
 (``unannotated_loaded_drivers`` 0). Flat timing's rows in
 ``signoff/pending`` (setup -16.6 ps and hold -15.8 ps of run
 tile_route_4) are removed.
+
+6. Sign-off run tile_signoff_6 and the checks, stopped
+======================================================
+
+``signoff run signoff/sjt_tile.toml -j 6 --record`` on this run's layout
+after the hold swap had passed these groups when the machine was shut
+down: lock, placement, size, design, grid, structure, equiv, crossings,
+corners, bench, coverage, macros, power, lvs, constrained, sdc, ir,
+gatesim and rtl. Timing, DRC, routing and the remaining groups had not
+reported. ``flow/xcheck.py tile --revision base`` on this run's final
+netlist with the lane of run lane_route_8 passed (899 cycles of clk and
+327 of hclk, no unknown bit at any checked output); the scan shift
+check had reached its tenth chain with no wrong bit when it stopped.
+The build folder was lost with the machine, so this layout has no
+complete sign-off; run tile_route_8 builds the tile again.
