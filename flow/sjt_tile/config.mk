@@ -85,6 +85,11 @@ export PRE_TAPCELL_TCL     = $(SJT_TILE)/tile_rows.tcl
 export POST_FLOORPLAN_TCL  = $(SJT_FLOW)/scripts/post_floorplan.tcl
 export PDN_TCL             = $(SJT_TILE)/tile_pdn.tcl
 export POST_PDN_TCL        = $(SJT_FLOW)/scripts/check_grid.tcl
+# Each rail's M5 straps stand 5.4 um apart in the spine (tile_pdn.tcl), so
+# every M2 rail is fed at most that pitch and a little apart (check_grid.tcl)
+export SJT_RAIL_FEED_GAP_UM = 5.5
+# The windows' grid halo {left bottom right top} (tile_pdn.tcl)
+export SJT_MACRO_GRID_HALO  = 2 1 2 1
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 

@@ -55,9 +55,17 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ===========================================================================
 # As in the lane's banks, the M4 supply bars are joined only at M5 straps
 # of the windows' own, the first 1.5 um from the pin edge, so that no
-# supply via stands within 1 um of a signal pin (check_grid.tcl)
+# supply via stands within 1 um of a signal pin (check_grid.tcl). The halo
+# is where the spine's M5 straps stop short of a window: at 2 um on the
+# north and south edges they stopped below the top rail of the row next to
+# the window, which then ran 27 um without a feed. SJT_MACRO_GRID_HALO
+# ({left bottom right top}, 1 um north and south) lets them reach it, as in
+# the lane (lane_pdn.tcl); the pin edge keeps 2 um.
+if {![info exists ::env(SJT_MACRO_GRID_HALO)]} {
+    utl::error FLW 933 "SJT_MACRO_GRID_HALO is not set"
+}
 define_pdn_grid -name windows -macro -cells fakeram_256x64 -voltage_domains CORE \
-    -halo {2 2 2 2}
+    -halo $::env(SJT_MACRO_GRID_HALO)
 add_pdn_stripe -grid windows -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid windows -layers {M4 M5}
 add_pdn_connect -grid windows -layers {M5 M6}
