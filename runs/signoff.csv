@@ -6,22 +6,24 @@ sjt_lane,bench_filter_drop_count,0
 sjt_lane,bench_filter_probe_rate,1.9998
 sjt_lane,bench_filter_rows_dropped,0
 sjt_lane,bench_filter_rows_probed,24576
+sjt_lane,bench_flush_lost_cycles,33
+sjt_lane,bench_flush_span_cycles,179
 sjt_lane,bench_merge_rate,0.9927
 sjt_lane,bench_partition_rate,1.9996
 sjt_lane,bench_steady_from_ns,4522.7
 sjt_lane,bench_steady_to_ns,19415.8
-sjt_lane,cell_area_um2,6951.44
+sjt_lane,cell_area_um2,6950.85
 sjt_lane,core_area_um2,17839.4
 sjt_lane,die_area_um2,18421.2
 sjt_lane,excepted_endpoints,0
 sjt_lane,exceptions,1
-sjt_lane,hold_slack_ns,0.003229
+sjt_lane,hold_slack_ns,0.006355
 sjt_lane,period_ns,0.909
-sjt_lane,power_mw,42.6537
-sjt_lane,setup_slack_ns,0.007352
+sjt_lane,power_mw,42.6512
+sjt_lane,setup_slack_ns,0.008211
 sjt_lane,synth_cells,43429
 sjt_lane,timed_endpoints,42094
-sjt_lane,wire_length_um,354028
+sjt_lane,wire_length_um,354108
 sjt_lane_final,bench_credit_latency,5
 sjt_lane_final,bench_cycles,30720
 sjt_lane_final,bench_filter_build_rate,1.9868

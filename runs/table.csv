@@ -59,3 +59,5 @@ tile_route_6,sjt_tile,base,detailed route on the lane's tree-stage views (0 viol
 lane_final_2,sjt_lane,final,GDS (0 router violations after 8 iterations; ECO round needed no repair; DEF comparison with lane_route_8 passes),45375,8.7,0,6.6,0,0,,lane_final_2.rst
 lane_signoff_5,sjt_lane,base,full sign-off of lane_route_8 (SIGNOFF PASS: 28 passed; figures equal to lane_signoff_4),,7.4,0,3.2,0,0,6951,lane_route_8.rst
 lane_final_signoff_1,sjt_lane,final,full sign-off of lane_final_2 (SIGNOFF FAIL: 28 passed; VDD drop 0.540% against 0.5%),,8.7,0,5.9,0,0,7306,lane_final_2.rst
+lane_route_9,sjt_lane,base,GDS (banks' grid at 1 um north and south; 0 router violations after 6 iterations; ECO round swapped one hold driver),,11.2,0,0.3,0,0,,lane_route_9.rst
+lane_signoff_6,sjt_lane,base,full sign-off of lane_route_9 (SIGNOFF PASS: 28 passed),,8.2,0,6.4,0,0,6951,lane_route_9.rst
