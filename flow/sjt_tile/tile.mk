@@ -127,13 +127,16 @@ tile-eco:
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
 
-# Sign-off's last hold misses, by a slower flavour of each endpoint's
-# driver (flow/scripts/hold_swaps.tcl). TILE_HOLD_REPORTS names sign-off's
-# hold reports that show them.
-TILE_HOLD_REPORTS ?=
+# Sign-off's last hold and setup misses, by a slower flavour of each hold
+# endpoint's driver and a faster flavour of each combinational cell on a
+# failing setup path (flow/scripts/hold_swaps.tcl). TILE_HOLD_REPORTS and
+# TILE_SETUP_REPORTS name sign-off's reports that show them.
+TILE_HOLD_REPORTS  ?=
+TILE_SETUP_REPORTS ?=
 .PHONY: tile-hold-swaps
 tile-hold-swaps:
-	$(TILE_BASE) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_swaps.tcl 'SJT_HOLD_REPORTS=$(TILE_HOLD_REPORTS)'
+	$(TILE_BASE) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_swaps.tcl 'SJT_HOLD_REPORTS=$(TILE_HOLD_REPORTS)' \
+	    'SJT_SETUP_REPORTS=$(TILE_SETUP_REPORTS)'
 	$(TILE_BASE) do-finish do-gds
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
