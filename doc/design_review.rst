@@ -12,7 +12,7 @@ Design review
 The plan was reviewed against the requirements before design work.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the lane's grid at the banks' north and south edges.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing of a rebuilt tile and changed the order of the sign-off graph.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -155,6 +155,12 @@ The Status column says whether that test or run has been carried out, and where 
    * - DR-22
      - The plan's lane grid stops the cell grid's M5 straps 2 um from every SRAM, and the rows stop 2 um from it too. Under a bank's north or south edge the straps then ended below the top rail of the last row, so that rail had no via to M5 along the bank's whole width (24.3 um under banks 0 and 1). The final lane dropped 0.540% on VDD at a clock buffer on that rail under bank 1 (run lane_final_signoff_1) against the lane's 0.5%.
      - medium
-     - The straps stop 1 um from an SRAM's north and south edges and 2 um from its pin edges, so they reach that rail, in both revisions. Every M2 rail must be fed from the straps at most 2.8 um apart, a little over the strap pitch (``rail_feeds.tcl``, after the grid of every lane build).
-     - ``rail_feeds.tcl`` on both revisions' earlier grids (fails, 2 stretches of 24.3 um) and on the new grid (passes, 1,139 rails); the final lane rebuilt on it (run lane_final_3) and its sign-off.
-     - fixed in the lane's grid; the check passes on run lane_final_3's grid; the base lane in the build folder (run lane_route_8) has the earlier grid until it is rebuilt
+     - The straps stop 1 um from an SRAM's north and south edges and 2 um from its pin edges, so they reach that rail, in both revisions and at both levels (the tile's window SRAMs had the same fault). Every M2 rail must be fed from the straps at most a strap pitch and a little apart: 2.8 um in the lane, 5.5 um in the tile's spine (``rail_feeds.tcl``, after the grid of every build of either level).
+     - ``rail_feeds.tcl`` on the lane's earlier grid (fails, 2 stretches of 24.3 um) and on its new grid (passes, 1,139 rails); on the tile's earlier grid (fails, one stretch of 27 um beside window 0) and on its new grid (passes, 1,368 rails); both lanes rebuilt on the new grid (runs lane_route_9 and lane_final_4) and signed off.
+     - fixed at both levels; the base lane gives SIGNOFF PASS on the new grid with 0.351% on VDD (run lane_signoff_6); the final lane's sign-off on it: see ``runs/lane_final_2.rst``, Section 6
+   * - DR-23
+     - The plan's sign-off graph builds the tile's tree on the lane's tree-stage views, so that the tile need not wait for the lane's detailed route. The lane's registers sit at 482.3 ps in those views and about 10 ps earlier once routed, so the top's registers are balanced late against the lanes. The tile of run tile_route_8, so built, meets hold at sign-off (worst +6.3 ps) but misses it in flat timing by 7.2 ps at the slow corner and 0.1 ps at the fast corner, from the lanes' flush outputs into the merge's skid registers; run tile_route_7, whose tree was built on the routed lane's views, passed with +3.2 ps and +0.5 ps.
+     - medium
+     - The tile is placed on the tree-stage views and its tree waits for the routed lane: ``make tile-droute-routed`` writes the views again from the routed lane and its SPEF and then builds the tree and the route, and the sign-off graph runs it after the lane's GDS. The turnaround grows by the lane's detailed route.
+     - run tile_route_9: the tile of run tile_route_8 from its placement, with its tree on the routed lane's views of run lane_route_9, then ``make targets``
+     - open: run tile_route_9 had not reached flat timing when these figures were written

@@ -118,6 +118,24 @@ eco_attempts = for attempt in 1 2 3; do \
 tile-droute: tile-cts
 	$(TILE_BASE) do-5_1_grt do-5_2_route
 
+# A tree balanced to the tree-stage views missed flat hold by 7.2 ps from
+# the lanes' outputs into the merge's skid registers (run tile_route_8;
+# DR-23), so the tree waits for the routed lane: the tile is placed on the
+# tree-stage views, and its tree and route are built on the routed lane's
+# views, written again first
+.PHONY: tile-droute-routed tile-droute-routed-final
+tile-droute-routed:
+	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib
+	$(MAKE) tile-views $(LANE_ROUTED)
+	$(TILE_BASE) do-cts do-5_1_grt do-5_2_route
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
+
+tile-droute-routed-final:
+	rm -f $(TILE_LANE_VIEWS)/final/sjt_lane_slow.lib
+	$(MAKE) tile-views-final $(LANE_ROUTED_FINAL)
+	$(TILE_FINAL) do-cts do-5_1_grt do-5_2_route
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
+
 tile-eco:
 	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib
 	$(MAKE) tile-views $(LANE_ROUTED)
