@@ -111,7 +111,7 @@ foreach report $setup_reports {
             }
         }
         if {$launch < 0} {
-            utl::error FLW 974 "no pin of startpoint $start on its path in $report"
+            utl::error FLW 1120 "no pin of startpoint $start on its path in $report"
         }
         set faster_cells 0
         foreach pin [lrange $pins [expr {$launch + 1}] end] {
@@ -131,11 +131,11 @@ foreach report $setup_reports {
                 $inst swapMaster [$db findMaster $faster]
                 dict set swapped [$inst getName] $faster
                 incr faster_cells
-                utl::info FLW 975 "[$inst getName] $master to $faster for setup at [lindex $pins end]"
+                utl::info FLW 1121 "[$inst getName] $master to $faster for setup at [lindex $pins end]"
             }
         }
         if {!$faster_cells} {
-            utl::warn FLW 976 "no cell to swap on the path from $start to [lindex $pins end]"
+            utl::warn FLW 1122 "no cell to swap on the path from $start to [lindex $pins end]"
         }
     }
 }

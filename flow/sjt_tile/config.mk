@@ -127,8 +127,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 20
 # Sign-off holds clock pins to 60 ps at the typical corner. The slow corner
 # gave 1.165 times the typical slew on the worst leaf of run tile_signoff_4
-# (75.7 against 65.0 ps), so the ECO round holds 66 ps there.
-export SJT_CLOCK_SLEW_SLOW_PS = 66
+# (75.7 against 65.0 ps) but only 1.084 times on the pin that failed in run
+# tile_signoff_8 (66.8 against 61.6 ps), where the round had held 66 ps. At
+# that ratio 60 ps is 65.0 ps, and the round holds 64 ps, a picosecond
+# under it for its own extraction against sign-off's.
+export SJT_CLOCK_SLEW_SLOW_PS = 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SJT_TILE)/pre_cts.tcl
 export POST_CTS_TCL           = $(SJT_TILE)/post_cts.tcl
