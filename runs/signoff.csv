@@ -54,20 +54,22 @@ sjt_tile,bench_filter_drop_count,0
 sjt_tile,bench_filter_probe_rate,1.9998
 sjt_tile,bench_filter_rows_dropped,0
 sjt_tile,bench_filter_rows_probed,24576
+sjt_tile,bench_flush_lost_cycles,33
+sjt_tile,bench_flush_span_cycles,179
 sjt_tile,bench_merge_rate,0.9927
 sjt_tile,bench_partition_rate,1.9996
 sjt_tile,bench_steady_from_ns,4522.7
 sjt_tile,bench_steady_to_ns,19415.8
-sjt_tile,cell_area_um2,6766.24
-sjt_tile,core_area_um2,92567.4
+sjt_tile,cell_area_um2,6801.86
+sjt_tile,core_area_um2,92477.3
 sjt_tile,die_area_um2,92599.4
-sjt_tile,excepted_endpoints,22898
+sjt_tile,excepted_endpoints,22896
 sjt_tile,exceptions,9
-sjt_tile,hold_slack_ns,0.008715
+sjt_tile,hold_slack_ns,0.006315
 sjt_tile,max_delays_ns,10.909
 sjt_tile,period_ns,0.909
-sjt_tile,power_mw,195.079
-sjt_tile,setup_slack_ns,0.002035
+sjt_tile,power_mw,195.515
+sjt_tile,setup_slack_ns,0.001807
 sjt_tile,synth_cells,35348
-sjt_tile,timed_endpoints,55965
-sjt_tile,wire_length_um,471484
+sjt_tile,timed_endpoints,55962
+sjt_tile,wire_length_um,480732

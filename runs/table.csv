@@ -61,3 +61,7 @@ lane_signoff_5,sjt_lane,base,full sign-off of lane_route_8 (SIGNOFF PASS: 28 pas
 lane_final_signoff_1,sjt_lane,final,full sign-off of lane_final_2 (SIGNOFF FAIL: 28 passed; VDD drop 0.540% against 0.5%),,8.7,0,5.9,0,0,7306,lane_final_2.rst
 lane_route_9,sjt_lane,base,GDS (banks' grid at 1 um north and south; 0 router violations after 6 iterations; ECO round swapped one hold driver),,11.2,0,0.3,0,0,,lane_route_9.rst
 lane_signoff_6,sjt_lane,base,full sign-off of lane_route_9 (SIGNOFF PASS: 28 passed),,8.2,0,6.4,0,0,6951,lane_route_9.rst
+tile_route_8,sjt_tile,base,GDS (tree on the lane's tree-stage views; 0 router violations after 6 iterations; ECO round with 603 hold buffers in one attempt; 4 setup swaps after sign-off's timing),38808,-10.2,,-4.3,0,0,,tile_route_8.rst
+tile_signoff_7,sjt_tile,base,sign-off stopped after its timing group (one setup miss on a merge skid's ready),,-10.2,,6.3,,,,tile_route_8.rst
+tile_signoff_8,sjt_tile,base,full sign-off after the setup swaps (SIGNOFF FAIL: 27 passed; one clock pin's slew at TT; 17 markers and 2 shorts against the routed lane's abstract),38808,1.8,0,6.3,0,17,6802,tile_route_8.rst
+targets_tile_8,sjt_tile,base,make targets on tile_route_8 with lane_route_9 (flat hold -7.2 ps slow and -0.1 ps fast; every other target passes),,3.6,0,-7.2,,,,tile_route_8.rst
