@@ -144,3 +144,35 @@ The machine was shut down while the round's route ran, and its build
 folder was lost with it; no figure after the route's start was read.
 Run lane_final_4 builds the final lane again from synthesis on the same
 grid.
+
+6. Run lane_final_4: the final lane on the new grid, rebuilt
+============================================================
+
+The final lane was rebuilt from synthesis in the next session (the
+machine had been replaced and the build folder was empty), with the
+scripts of commit b590c66, seven threads, beside the base lane's and the
+tile's builds and sign-off runs. Its detailed route waited for the
+tile's, since memory takes no more than two at once. Up to its ECO round
+it repeats run lane_final_3 figure for figure: the rail check passes
+(1,139 rails), global route 451,780 um, and the router's markers::
+
+    iteration   0       1      2      3    4    5    6    7
+    markers     18,427  3,111  2,583  62   14   11   11   0
+    Total wire length = 359174 um.
+
+The route took 2 h 10 min (peak 21.8 GB), beside the tile's ECO round
+and sign-off. The ECO round made the same choice as run lane_final_3::
+
+    setup_slow_before_ps         7.8
+    hold_slow_before_ps          7.3
+    hold_fast_before_ps          3.9
+    slew_violations_before       21
+    hold_after_swaps_ps          3.9
+    slew_violations_after_repair 0
+    hold_buffers                 79
+    nets_rerouted                156
+
+Its route of the 156 nets was still running when these figures were
+written (726 markers at 60% of its first pass after 14 minutes, on a
+machine shared with three other runs), so its result, the GDS and the
+sign-off are not recorded here.
