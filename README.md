@@ -62,10 +62,12 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 24 minutes |
+| `make ci` | the checks above, about 16 minutes on an idle machine (CI trial of commit b590c66) |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
 | `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
+| `make tile-droute-routed`, `make tile-eco` | the placed tile's tree and route on the routed lane's views, then its ECO round, GDS and the routed lane's abstract |
+| `make tile-hold-swaps` | sign-off's last hold and setup misses (`TILE_HOLD_REPORTS`, `TILE_SETUP_REPORTS`) taken by threshold-voltage swaps on the routed tile, then its finish stage and GDS |
 | `make signoff` | both revisions of every level rebuilt to GDS, then `signoff`, the project's own checks and the DEF comparison (outside CI) |
 | `make targets`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each revision and level in `build/handoff/REVISION/LEVEL`, with a manifest |
