@@ -62,7 +62,7 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 16 minutes on an idle machine (CI trial of commit b590c66) |
+| `make ci` | the checks above, about 16 minutes (CI trial of commit b590c66, beside two lane builds) |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
 | `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
