@@ -17,12 +17,12 @@ The following table gives the two levels.
 ============  ===================  =====  =============  ===========  ==================
 Level         Die (um)             Pins   Signal layers  Supply pins  Last routed layout
 ============  ===================  =====  =============  ===========  ==================
-``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           tile_route_4, base
-``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           lane_route_7, base
+``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           tile_route_8, base
+``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           lane_route_9, base
 ============  ===================  =====  =============  ===========  ==================
 
 M8 and M9 carry power only. The pins of both revisions come from the committed lists ``flow/sjt_tile/frozen_pins.tcl`` (run tile_route_4) and ``flow/sjt_lane/frozen_pins.tcl`` (run lane_route_7).
-The final revision has no routed layout at either level yet.
+The final revision's lane was routed on an earlier grid (run lane_final_2); its tile has no layout yet.
 
 ``make handoff`` empties ``build/handoff`` and writes the views of the base and then the final revision into ``build/handoff/REVISION/LEVEL``, from each level's routed database (``6_final``) in its build folder.
 The tile's Liberty views read the lane's hand-off views, so that the two levels agree.
@@ -52,8 +52,8 @@ The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_
 The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
 
 The target in this form has not been run yet. An earlier form wrote the base revision's views of both levels on the layout of run tile_route_3.
-Run now, it would write the base revision and then stop at the final revision, which has no routed database.
-Note that the tile layout of run tile_route_4 holds the lane of run lane_route_6 and the earlier top grid (Section 4). A tile layout with the lane of run lane_route_7 is still to be built.
+Run now, it would write the base revision and then stop at the final revision, which has no routed tile.
+The tile layout of run tile_route_8 was floorplanned and routed on the lane's tree-stage abstract, and sign-off finds its wires against the routed lane's abstract (Section 8), so its views are not for hand-off.
 
 2. Ports
 ========
@@ -136,18 +136,19 @@ Clock      Func period      Shift period  Domain
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation and 10% on the SRAM macros.
 
 Neighbouring tiles and the stream fabric balance to the insertion delay of ``clk`` below.
-It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tile of run tile_route_4 with the lane of run lane_route_6, flat from the ``clk`` pin to every register and SRAM clock pin.
+It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tile of run tile_route_8 with the lane of run lane_route_9, flat from the ``clk`` pin to every register and SRAM clock pin.
 The following table gives the figures.
 
 =======================  ======  =========  =========  ======================
 Figure                   Limit   SS         FF         Final revision
 =======================  ======  =========  =========  ======================
-insertion delay, latest  590 ps  491.3 ps   330.5 ps   not yet measured
-skew                     100 ps  74.0 ps    58.7 ps    not yet measured
+insertion delay, latest  590 ps  509.6 ps   332.0 ps   not yet measured
+skew                     100 ps  98.5 ps    57.7 ps    not yet measured
 =======================  ======  =========  =========  ======================
 
 The figures are late arrivals with the 5% derate, so they read up to 5% high. They rest on typical-only SRAM views and are estimates.
-The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 309.3 ps in the views of run lane_route_6.
+The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 314.5 ps in the tree-stage views of run lane_route_9.
+The tree of run tile_route_8 was balanced to those tree-stage views, about 10 ps late against the routed lane, which costs flat hold from the lanes into the top (DR-23); a tile whose tree is balanced to the routed lane's views (run tile_route_7 on the lane of run lane_route_8) gave 488.5 ps and 79.4 ps at SS.
 The insertion delay of ``hclk`` is not measured, because the script leaves its register clock pins out.
 
 No signal crosses between the clocks except those in the following table.
@@ -164,7 +165,7 @@ read data                           clk to hclk     held while the synchronized 
 ==================================  ==============  ==============================================
 
 Each direction is bounded to one ``clk`` period (10 ns in shift) with clock latency ignored, and has no hold check.
-Sign-off's crossing check passes on the routed tile in run tile_signoff_2.
+Sign-off's crossing check passes on the routed tile in run tile_signoff_8.
 
 4. Supplies
 ===========
@@ -182,18 +183,16 @@ The following table gives each level's share and what was measured.
 ================================  =====  ================  ================  ==============
 Level                             Share  VDD               VSS               Run
 ================================  =====  ================  ================  ==============
-lane, own grid                    0.5%   0.35%             0.38%             lane_signoff_4
-top, bumps to lane pins           2.5%   1.40%             1.67%             tile_ir_1
-top, grid of run tile_route_4     2.5%   3.49%             3.42%             tile_signoff_3
+lane, own grid                    0.5%   0.351%            0.378%            lane_signoff_6
+top, bumps to lane pins           2.5%   1.349%            1.648%            tile_signoff_8
+both levels added                 3%     1.70%             2.03%             the two above
 final revision, both levels       same   not yet measured  not yet measured  none
 ================================  =====  ================  ================  ==============
 
-The grid above is the one that the current scripts build (specification, Section 10).
-Run tile_ir_1 is sign-off's drop check on run tile_route_4's routed database with that grid rebuilt, so the figure waits for a tile layout built with it.
-Its worst lane node drops 1.35% on VDD and 1.65% on VSS, and with the lane's own drop of run lane_signoff_4 a lane's cells see 1.70% and 2.03%.
-The layout of run tile_route_4 still carries the earlier grid, M8 and M9 straps of 1.6 um at 21.6 um with one strap of a rail under each bump.
+The grid above is the one that the current scripts build (specification, Section 10), with every M2 rail fed from the straps at most a strap pitch and a little apart (DR-22).
+The top's worst nodes are lane nodes (``u_lane0`` on VDD, ``u_lane3`` on VSS).
 
-Sign-off gives 192.8 mW for the tile with its lanes (run tile_signoff_3) and 42.7 mW for one lane (run lane_signoff_4), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
+Sign-off gives 195.5 mW for the tile with its lanes (run tile_signoff_8) and 42.7 mW for one lane (run lane_signoff_6), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
 
 5. Scan
 =======
@@ -301,32 +300,29 @@ The views rest on the runs in the following table. There is no silicon.
 =======================  ================================  ===============================================
 Check                    Lane, base revision               Tile, base revision
 =======================  ================================  ===============================================
-layout                   lane_route_7                      tile_route_4, with the lane of lane_route_6
-sign-off                 SIGNOFF PASS, 28 checks passed    SIGNOFF FAIL, 21 checks passed (tile_signoff_3)
-                         (lane_signoff_4)
-setup, worst             +7.4 ps                           -16.6 ps at 2 clock-gate enables (func, SS)
-hold, worst              +3.2 ps                           -21.9 ps at direct ``ing_data`` input registers
-                                                           (SS)
-port budgets             pass, port skew 18.1 ps           pass
-                         (func, SS)
-slew                     pass                              29 pins over 0.32 ns by at most 18 ps (FF)
+layout                   lane_route_9                      tile_route_8, with the lane of lane_route_9
+sign-off                 SIGNOFF PASS, 28 checks passed    SIGNOFF FAIL, 27 groups passed (tile_signoff_8)
+                         (lane_signoff_6)
+setup, worst             +8.2 ps                           +1.8 ps (func, SS), after four setup swaps
+hold, worst              +6.4 ps                           +6.3 ps (FF)
+clock slew               pass                              one clock pin 61.6 ps against 60 ps (TT)
 LVS                      pass                              pass
-DRC, sampled windows     40 of 196, no marker, and two     191 of 952, 4 M4 spacing markers inside lanes 1
-                         more draws passed                 and 3, in the lane layout of lane_route_6
+DRC, sampled windows     pass                              191 of 952, pass
+routing against the      not applicable                    17 markers and 2 VSS shorts where the top meets
+lane abstract                                              the routed lane's abstract
 static drop              Section 4                         Section 4
-flat timing              not applicable                    setup -16.6 ps, hold -15.8 ps (SS) and -2.7 ps
-                                                           (FF), ``make targets``, lane of lane_route_6
+flat timing              not applicable                    setup +3.6 ps (SS); hold -7.2 ps (SS) and
+                                                           -0.1 ps (FF), ``make targets``
 clock insertion, skew    not applicable                    met, Section 3
-scan shift               8 chains, 0 of 48 bits wrong      38 chains, 0 of 48 bits wrong, on the layout of
-                         (lane_route_7)                    tile_route_3 with lane_route_6
-four-state reset         814 cycles, 0 unknown             899 ``clk`` and 327 ``hclk`` cycles, 0 unknown,
-                         (lane_route_7)                    on the same layout
+scan shift               8 chains, 8,106 flops, 0 of 48    38 chains, 42,730 flops, 0 of 48 bits wrong
+                         bits wrong
+four-state reset         814 cycles, 0 unknown             899 ``clk`` and 327 ``hclk`` cycles, 0 unknown
 ``scan_en`` in shift     scan_en_lane_1, Section 5         scan_en_tile_1, Section 5
 =======================  ================================  ===============================================
 
-The tile's open items are listed in ``signoff/pending``, and they wait for a tile layout with the rebuilt lane. Run tile_route_5 carries the fixes and was judged at global route only, since its detailed routing was not finished.
-The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (runs lane_signoff_4 and tile_signoff_2), and the router found no antenna violation after routing in run tile_route_4.
-Flat timing reads hold into the lanes a few ps worse than the lane's Liberty view does (-2.7 ps at FF into lane 1's input registers, 16 endpoints, run tile_route_4). The tile's own Liberty views have not been compared with flat timing.
+The tile's open items are listed in ``signoff/pending``: the clock pin's slew, its routing against the routed lane's abstract and flat hold. Run tile_route_9 rebuilds the tile on the routed lane's views and abstract for all three; it had not finished when this table was written.
+The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (the kit has no antenna rules).
+The flat hold misses run from the lanes' flush outputs straight into the merge's skid registers; sign-off, which times the lanes by their Liberty views, finds no hold miss on the same layout (worst +6.3 ps).
 
-The final revision has passed the bench (bench run filter) but has no routed layout.
+The final revision has passed the bench (bench run filter). Its lane was routed on the earlier grid (run lane_final_2, SIGNOFF FAIL on the VDD drop that DR-22 removes) and is being rebuilt on the new grid (run lane_final_4); its tile has no layout.
 Its sign-off, flat timing, clock figures, static drop, the scan shift and four-state checks on its netlists, its views and the DEF comparison with the base revision (``make def-compare``) have not been run.
