@@ -274,9 +274,11 @@ The following table gives the static drop at each rail's worst node.
 Item                               VDD            VSS            Run
 =================================  =============  =============  ==============
 lane, own grid                     0.37%          0.38%          lane_signoff_2
+lane, banks' halo 1 um (DR-22)     0.351%         0.378%         lane_signoff_6
 top, M8 and M9 1.6 um at 21.6 um   3.49%          3.42%          tile_signoff_3
 top, grid of the table above       1.40%          1.67%          tile_ir_1
 top, worst lane node               1.35%          1.65%          tile_ir_1
+top, windows' halo 1 um (DR-22)    1.349%         1.648%         tile_signoff_8
 =================================  =============  =============  ==============
 
 Sign-off draws each lane's whole current (61 mA) at a single node tied to the middle of each of its 25 M6 supply straps, so that current reaches the V6 arrays along 1.5 to 3.0 um of 0.288 um strap.
@@ -293,7 +295,7 @@ total                                         24.4 / 24.0 mV      9.4 / 11.5 mV
 
 The last part belongs to the model, because in the lane the current rises from cells spread under all 325 arrays of each rail.
 Added to the lane's own drop, a lane's cells see at most 2.03% (VSS) against the 3% per rail.
-The top's worst node is now a clock buffer (``clkbuf_2_3__f_clk_top``) at the end of a cell rail beside the odd window SRAM, 4.6 um past the rail's last via to M5, where the spine's straps stop at the SRAM's 2 um halo.
+In run tile_ir_1 the top's worst node was a clock buffer (``clkbuf_2_3__f_clk_top``) at the end of a cell rail beside the odd window SRAM, 4.6 um past the rail's last via to M5, where the spine's straps stopped at the SRAM's 2 um halo. The windows' grid now stops the straps 1 um from the SRAMs' north and south edges (DR-22), and in run tile_signoff_8 the worst nodes on both rails are lane nodes (``u_lane0`` on VDD, ``u_lane3`` on VSS); with the lane's own drop of run lane_signoff_6, a lane's cells see 1.70% (VDD) and 2.03% (VSS).
 
 11. Revisions
 =============
