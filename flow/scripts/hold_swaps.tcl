@@ -49,6 +49,20 @@ proc sjt_report_paths {report} {
     return $paths
 }
 
+# Each path that misses in the reports, as {report startpoint pins}
+proc sjt_misses {reports} {
+    set misses {}
+    foreach report $reports {
+        foreach path [sjt_report_paths $report] {
+            lassign $path start pins violated
+            if {$violated} {
+                lappend misses [list $report $start $pins]
+            }
+        }
+    }
+    return $misses
+}
+
 proc sjt_iterm {pin report} {
     set block [ord::get_db_block]
     set iterm [$block findITerm $pin]
@@ -66,77 +80,69 @@ set misses 0
 
 # Hold: the endpoint's driver one threshold voltage slower
 set hold_reports [expr {[info exists ::env(SJT_HOLD_REPORTS)] ? $::env(SJT_HOLD_REPORTS) : ""}]
-foreach report $hold_reports {
-    foreach path [sjt_report_paths $report] {
-        lassign $path start pins violated
-        if {!$violated} {
-            continue
-        }
-        incr misses
-        set endpoint [lindex $pins end]
-        set driver [[[sjt_iterm $endpoint $report] getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            utl::error FLW 958 "endpoint $endpoint has no driving cell"
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $swapped [$inst getName]]} {
-            continue
-        }
-        if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
-            && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
-            utl::error FLW 959 "driver [$inst getName] of $endpoint is $master, no slower flavour"
-        }
-        $inst swapMaster [$db findMaster $slower]
-        dict set swapped [$inst getName] $slower
-        utl::info FLW 960 "[$inst getName] $master to $slower for hold at $endpoint"
+set hold_misses [sjt_misses $hold_reports]
+incr misses [llength $hold_misses]
+foreach miss $hold_misses {
+    lassign $miss report start pins
+    set endpoint [lindex $pins end]
+    set driver [[[sjt_iterm $endpoint $report] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 958 "endpoint $endpoint has no driving cell"
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $swapped [$inst getName]]} {
+        continue
+    }
+    if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
+        && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+        utl::error FLW 959 "driver [$inst getName] of $endpoint is $master, no slower flavour"
+    }
+    $inst swapMaster [$db findMaster $slower]
+    dict set swapped [$inst getName] $slower
+    utl::info FLW 960 "[$inst getName] $master to $slower for hold at $endpoint"
 }
 
 # Setup: the data path's combinational cells one threshold voltage faster
 set max_fanout [expr {[info exists ::env(SJT_SWAP_MAX_FANOUT)] ? $::env(SJT_SWAP_MAX_FANOUT) : 16}]
 set setup_reports [expr {[info exists ::env(SJT_SETUP_REPORTS)] ? $::env(SJT_SETUP_REPORTS) : ""}]
-foreach report $setup_reports {
-    foreach path [sjt_report_paths $report] {
-        lassign $path start pins violated
-        if {!$violated} {
+set setup_misses [sjt_misses $setup_reports]
+incr misses [llength $setup_misses]
+foreach miss $setup_misses {
+    lassign $miss report start pins
+    set launch -1
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+        if {[string first "$start/" [lindex $pins $i]] == 0} {
+            set launch $i
+            break
+        }
+    }
+    if {$launch < 0} {
+        utl::error FLW 1120 "no pin of startpoint $start on its path in $report"
+    }
+    set faster_cells 0
+    foreach pin [lrange $pins [expr {$launch + 1}] end] {
+        set iterm [sjt_iterm $pin $report]
+        if {![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
             continue
         }
-        incr misses
-        set launch -1
-        for {set i 0} {$i < [llength $pins]} {incr i} {
-            if {[string first "$start/" [lindex $pins $i]] == 0} {
-                set launch $i
-                break
-            }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        if {[dict exists $swapped [$inst getName]] || $fanout > $max_fanout
+            || [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+            continue
         }
-        if {$launch < 0} {
-            utl::error FLW 1120 "no pin of startpoint $start on its path in $report"
+        if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]
+            || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+            $inst swapMaster [$db findMaster $faster]
+            dict set swapped [$inst getName] $faster
+            incr faster_cells
+            utl::info FLW 1121 "[$inst getName] $master to $faster for setup at [lindex $pins end]"
         }
-        set faster_cells 0
-        foreach pin [lrange $pins [expr {$launch + 1}] end] {
-            set iterm [sjt_iterm $pin $report]
-            if {![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-            if {[dict exists $swapped [$inst getName]] || $fanout > $max_fanout
-                || [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
-                continue
-            }
-            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]
-                || [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
-                $inst swapMaster [$db findMaster $faster]
-                dict set swapped [$inst getName] $faster
-                incr faster_cells
-                utl::info FLW 1121 "[$inst getName] $master to $faster for setup at [lindex $pins end]"
-            }
-        }
-        if {!$faster_cells} {
-            utl::warn FLW 1122 "no cell to swap on the path from $start to [lindex $pins end]"
-        }
+    }
+    if {!$faster_cells} {
+        utl::warn FLW 1122 "no cell to swap on the path from $start to [lindex $pins end]"
     }
 }
 
