@@ -201,18 +201,16 @@ ci-tile:
 # rest still run.
 SIGNOFF_RUNS  = build/signoff_runs
 FULL_STEP     = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
-SIGNOFF_STEPS = 22
+SIGNOFF_STEPS = 20
 
 # The build and sign-off steps form one graph, run two jobs at a time, each
 # ORFS run serial on NUM_CORES threads: at most two detailed routes (about
 # 16 GB a lane, 20 GB a tile) then share the machine's memory. What both
 # revisions share (both lanes' synthesis and the outline) runs once ahead of
-# it, and -o keeps the graph's steps from running it again. The tile is
-# placed on its lane's tree-stage views and waits for the routed lane before
-# its tree, which is balanced to the routed lane's views (DR-23,
-# flow/sjt_tile/tile.mk).
-LANE_CTS          = LANE_PLACED=$(LANE_RESULTS)/base/4_cts.odb LANE_SPEF=
-LANE_CTS_FINAL    = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/4_cts.odb LANE_SPEF_FINAL=
+# it, and -o keeps the graph's steps from running it again. The tile waits
+# for the routed lane and is built on its views and abstract: a tile built on
+# the tree-stage views missed flat hold, and its wires met the routed lane's
+# larger obstructions (DR-23, run tile_route_8).
 LANE_ROUTED       = LANE_PLACED=$(LANE_RESULTS)/base/6_final.odb LANE_SPEF=$(LANE_RESULTS)/base/6_final.spef
 LANE_ROUTED_FINAL = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/6_final.odb \
                     LANE_SPEF_FINAL=$(LANE_RESULTS)/final/6_final.spef
@@ -239,7 +237,7 @@ signoff:
 # The lanes build one after the other in one chain, the tiles in the other,
 # each tile step waiting for the lane steps that it reads
 .PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
-        sg-tile-place sg-tile-droute sg-tile-eco sg-tile-final-place sg-tile-final-droute sg-tile-final-eco
+        sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
 signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
 
 sg-lane-cts:
@@ -254,20 +252,14 @@ sg-lane-final-cts: sg-lane-gds
 sg-lane-final-gds: sg-lane-final-cts
 	-$(FULL_STEP) lane_final_build $(MAKE) finish-lane-final -o sizes
 
-sg-tile-place: sg-lane-cts
-	-$(FULL_STEP) tile_place $(MAKE) tile-place $(LANE_CTS)
-
-sg-tile-droute: sg-tile-place sg-lane-gds
-	-$(FULL_STEP) tile_route $(MAKE) tile-droute-routed
+sg-tile-droute: sg-lane-gds
+	-$(FULL_STEP) tile_route $(MAKE) tile-droute $(LANE_ROUTED)
 
 sg-tile-eco: sg-tile-droute
 	-$(FULL_STEP) tile_build $(MAKE) tile-eco
 
-sg-tile-final-place: sg-tile-eco sg-lane-final-cts
-	-$(FULL_STEP) tile_final_place $(MAKE) tile-place-final $(LANE_CTS_FINAL) -o tile-sizes
-
-sg-tile-final-droute: sg-tile-final-place sg-lane-final-gds
-	-$(FULL_STEP) tile_final_route $(MAKE) tile-droute-routed-final
+sg-tile-final-droute: sg-tile-eco sg-lane-final-gds
+	-$(FULL_STEP) tile_final_route $(MAKE) tile-droute-final $(LANE_ROUTED_FINAL) -o tile-sizes
 
 sg-tile-final-eco: sg-tile-final-droute
 	-$(FULL_STEP) tile_final_build $(MAKE) tile-eco-final

@@ -12,7 +12,7 @@ Design review
 The plan was reviewed against the requirements before design work.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing of a rebuilt tile and changed the order of the sign-off graph.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing and sign-off of a rebuilt tile and changed the order of the sign-off graph.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -161,6 +161,6 @@ The Status column says whether that test or run has been carried out, and where 
    * - DR-23
      - The plan's sign-off graph builds the tile's tree on the lane's tree-stage views, so that the tile need not wait for the lane's detailed route. The lane's registers sit at 482.3 ps in those views and about 10 ps earlier once routed, so the top's registers are balanced late against the lanes. The tile of run tile_route_8, so built, meets hold at sign-off (worst +6.3 ps) but misses it in flat timing by 7.2 ps at the slow corner and 0.1 ps at the fast corner, from the lanes' flush outputs into the merge's skid registers; run tile_route_7, whose tree was built on the routed lane's views, passed with +3.2 ps and +0.5 ps.
      - medium
-     - The tile is placed on the tree-stage views and its tree waits for the routed lane: ``make tile-droute-routed`` writes the views again from the routed lane and its SPEF and then builds the tree and the route, and the sign-off graph runs it after the lane's GDS. The turnaround grows by the lane's detailed route.
-     - run tile_route_9: the tile of run tile_route_8 from its placement, with its tree on the routed lane's views of run lane_route_9, then ``make targets``
+     - The tile waits for the routed lane and is built from synthesis on its views and abstract, and the sign-off graph runs it after the lane's GDS. The same run showed the second reason to wait: its wires and M6 strap, laid against the tree-stage abstract, meet the routed lane's obstructions, which reach up to 0.8 um further (17 markers and 2 VSS shorts in run tile_signoff_8). The turnaround grows by the lane's whole build; an abstract whose obstructions do not depend on the lane's routing would undo that and was not tried.
+     - run tile_route_9: the tile rebuilt from synthesis on the routed lane of run lane_route_9, its sign-off and ``make targets``
      - open: run tile_route_9 had not reached flat timing when these figures were written

@@ -95,17 +95,19 @@ tile-finish: tile-route
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
 
 # ===========================================================================
-# Tile on the lane's tree-stage views, then on its routed views
+# Tile on the routed lane's views
 # ===========================================================================
-# The tile need not wait for the lane's detailed route: it is placed, its
-# tree built and detailed-routed on the views of the lane's tree stage
-# (LANE_PLACED = the lane's 4_cts.odb). Before its ECO round the views are
-# written again from the routed lane and its SPEF, so that the round's hold
-# and setup repair, the final report and the GDS see the routed lane. The
-# database then takes the routed lane's abstract (tile-lane-abstract, which
-# fails if any pin or the size differs). ORFS's do- targets are used past
-# the view change, since its stage rules would otherwise redo synthesis on
-# the newer Liberty files.
+# The tile is built on the views and abstract of the routed lane
+# (LANE_PLACED = the lane's 6_final.odb, LANE_SPEF its SPEF), as the
+# sign-off graph does. A tile placed, balanced and routed on the lane's
+# tree-stage views (LANE_PLACED = 4_cts.odb) can start two hours earlier,
+# but run tile_route_8, so built, missed flat hold by 7.2 ps and its wires
+# met the routed lane's larger obstructions (DR-23). Before the ECO round
+# the views are written again from the lane that LANE_ROUTED names, and the
+# database then takes that lane's abstract (tile-lane-abstract, which fails
+# if any pin or the size differs). ORFS's do- targets are used past the view
+# change, since its stage rules would otherwise redo synthesis on the newer
+# Liberty files.
 
 # The ECO round runs again, at most three times, while its route stops on
 # pins without access point; each attempt routes those pins' nets anew
@@ -117,24 +119,6 @@ eco_attempts = for attempt in 1 2 3; do \
 .PHONY: tile-droute tile-eco tile-droute-final tile-eco-final
 tile-droute: tile-cts
 	$(TILE_BASE) do-5_1_grt do-5_2_route
-
-# A tree balanced to the tree-stage views missed flat hold by 7.2 ps from
-# the lanes' outputs into the merge's skid registers (run tile_route_8;
-# DR-23), so the tree waits for the routed lane: the tile is placed on the
-# tree-stage views, and its tree and route are built on the routed lane's
-# views, written again first
-.PHONY: tile-droute-routed tile-droute-routed-final
-tile-droute-routed:
-	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib
-	$(MAKE) tile-views $(LANE_ROUTED)
-	$(TILE_BASE) do-cts do-5_1_grt do-5_2_route
-	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
-
-tile-droute-routed-final:
-	rm -f $(TILE_LANE_VIEWS)/final/sjt_lane_slow.lib
-	$(MAKE) tile-views-final $(LANE_ROUTED_FINAL)
-	$(TILE_FINAL) do-cts do-5_1_grt do-5_2_route
-	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
 
 tile-eco:
 	rm -f $(TILE_LANE_VIEWS)/base/sjt_lane_slow.lib

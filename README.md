@@ -51,9 +51,9 @@ The following table compares the specification's targets, as the requirements gi
 
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
-Closed: the specification, interface and design review (DR-1 to DR-23), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and the flush engine's lost rows), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail (DR-22), the top grid (DR-20), the cloned clock gates (DR-21), `scan_en` timed in shift mode at both levels, the ECO round's hold buffers with routing confined to the changed nets at both levels, sign-off's last setup and hold misses taken by threshold-voltage swaps on the routed database, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
-Open against sign-off: the tile's clock slew and its routing against the routed lane's abstract (run tile_signoff_8), and flat hold (run tile_route_8), all three to be shown on run tile_route_9, whose tile is built on the routed lane's views and abstract with a lower clock slew limit; the final revision's tile; the scan shift and four-state checks on this session's routed netlists, which were not run; and `make signoff` end to end, which has never been run whole.
-Further weaknesses: the sign-off graph's new order (the tile's tree after the lane's GDS) and, since the abstract's obstructions grow when the lane is routed, its floorplan after the lane's GDS as well, lengthen `make signoff`: by this session's stage times (lane about 2 h to GDS, tile about 2 h 20 min to GDS and 1 h 15 min of sign-off, at seven or eight threads) the base revision alone takes about 5 h 40 min with the tile waiting for the lane, so the six-hour goal for both revisions is not met; a lane abstract whose obstructions do not depend on the lane's routing would let the tile start early again, and was not tried. The stage times of this session are 40 to 45% below the earlier sessions' at the same thread counts, on a replaced machine, and do not compare with them. Sign-off's DRC draws a sample of windows. One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
+Closed: the specification, interface and design review (DR-1 to DR-22; DR-23 is open), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and the flush engine's lost rows), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail (DR-22), the top grid (DR-20), the cloned clock gates (DR-21), `scan_en` timed in shift mode at both levels, the ECO round's hold buffers with routing confined to the changed nets at the tile (runs tile_route_7 and tile_route_8; the final lane's round with 79 buffers was still routing), sign-off's last setup and hold misses taken by threshold-voltage swaps on the routed database, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
+Open against sign-off: the tile's clock slew and its routing against the routed lane's abstract (run tile_signoff_8), and flat hold (run tile_route_8), all three to be shown on run tile_route_9, whose tile is built on the routed lane's views and abstract with a lower clock slew limit; the final revision's tile; the scan shift and four-state checks on the final revision's netlists; and `make signoff` end to end, which has never been run whole.
+Further weaknesses: the sign-off graph's new order (the whole tile after the lane's GDS, since a tile built on the tree-stage views missed flat hold and met the routed lane's larger obstructions) lengthens `make signoff`: by this session's stage times (lane about 2 h to GDS, tile about 2 h 20 min to GDS and 1 h 15 min of sign-off, at seven or eight threads) the base revision alone takes about 5 h 40 min with the tile waiting for the lane, so the six-hour goal for both revisions is not met; a lane abstract whose obstructions do not depend on the lane's routing would let the tile start early again, and was not tried. The stage times of this session are 40 to 45% below the earlier sessions' at the same thread counts, on a replaced machine, and do not compare with them. Sign-off's DRC draws a sample of windows. One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
 ## Use
 
