@@ -218,7 +218,8 @@ balanced to the lane's tree-stage views, whose registers sit about 10 ps
 later than the routed lane's (482.3 ps against 472.2 ps in runs
 tile_route_6 and tile_route_7); run tile_route_7, balanced to the routed
 lane's views, gave +3.2 ps and +0.5 ps here. The sign-off graph now
-builds the tile's tree after the lane's GDS, on its routed views (DR-23).
+builds the whole tile after the lane's GDS, on its routed views and
+abstract (DR-23).
 Flat skew at the slow corner, 98.5 ps against the limit of 100 ps, is
 19 ps above run tile_route_7's 79.4 ps; the same balance would explain a
 part of it, but the spread was not broken down by sink.
