@@ -157,7 +157,7 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - The straps stop 1 um from an SRAM's north and south edges and 2 um from its pin edges, so they reach that rail, in both revisions and at both levels (the tile's window SRAMs had the same fault). Every M2 rail must be fed from the straps at most a strap pitch and a little apart: 2.8 um in the lane, 5.5 um in the tile's spine (``rail_feeds.tcl``, after the grid of every build of either level).
      - ``rail_feeds.tcl`` on the lane's earlier grid (fails, 2 stretches of 24.3 um) and on its new grid (passes, 1,139 rails); on the tile's earlier grid (fails, one stretch of 27 um beside window 0) and on its new grid (passes, 1,368 rails); both lanes rebuilt on the new grid (runs lane_route_9 and lane_final_4) and signed off.
-     - fixed at both levels; the base lane gives SIGNOFF PASS on the new grid with 0.351% on VDD (run lane_signoff_6); the final lane's sign-off on it: see ``runs/lane_final_2.rst``, Section 6
+     - fixed at both levels; the base lane gives SIGNOFF PASS on the new grid with 0.351% on VDD (run lane_signoff_6); the final lane's rebuild on it (run lane_final_4) had not reached sign-off when this was written
    * - DR-23
      - The plan's sign-off graph builds the tile's tree on the lane's tree-stage views, so that the tile need not wait for the lane's detailed route. The lane's registers sit at 482.3 ps in those views and about 10 ps earlier once routed, so the top's registers are balanced late against the lanes. The tile of run tile_route_8, so built, meets hold at sign-off (worst +6.3 ps) but misses it in flat timing by 7.2 ps at the slow corner and 0.1 ps at the fast corner, from the lanes' flush outputs into the merge's skid registers; run tile_route_7, whose tree was built on the routed lane's views, passed with +3.2 ps and +0.5 ps.
      - medium
