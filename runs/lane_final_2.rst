@@ -172,7 +172,21 @@ and sign-off. The ECO round made the same choice as run lane_final_3::
     hold_buffers                 79
     nets_rerouted                156
 
-Its route of the 156 nets was still running when these figures were
-written (726 markers at 60% of its first pass after 14 minutes, on a
-machine shared with three other runs), so its result, the GDS and the
-sign-off are not recorded here.
+Its route of the 156 nets with every other net visible ended with 0
+violations after five passes (1,329, 719, 707, 5, 0) and no antenna
+violation, in 1 h 17 min on a machine shared with three other runs; it
+is the first ECO round with hold buffers to complete at the lane::
+
+    nets_rerouted                156
+    router_violations            0
+    antenna_violations           0
+    route_wall_s                 4629
+    setup_slow_after_ps          7.8
+    setup_fast_after_ps          47.3
+    hold_slow_after_ps           7.2
+    hold_fast_after_ps           8.2
+    slew_violations_after        0
+
+The finish stage and the GDS were running, and the sign-off run
+lane_final_signoff_2 was to follow, when these figures were written;
+neither is recorded here.

@@ -18,7 +18,7 @@ The machine was replaced between sessions and the build folder was empty, so bot
 
 - **Lane, base revision.** Run lane_route_9 (scripts of commit b590c66): 0 router violations after 6 iterations in 1 h 27 min at eight threads, and its sign-off, run lane_signoff_6, gives SIGNOFF PASS with 28 checks: setup +8.2 ps, hold +6.4 ps, a drop of 0.351% on VDD and 0.378% on VSS.
 - **Tile, base revision.** Run tile_route_8 (scripts of commit dde9e71, the order of `make signoff`'s graph at the time: placed and its tree built on the lane's tree-stage views, then its ECO round on the routed lane's views): 0 router violations after 6 iterations in 55 min at seven threads, and an ECO round that added 603 hold buffers and routed 1,111 nets again with 0 violations in one attempt. Sign-off found one setup miss (-10.2 ps on a merge skid's ready); `make tile-hold-swaps` (commit 3a28a39) took four cells of that path one threshold voltage faster on the routed database, and run tile_signoff_8 then passes 27 groups, timing at every mode and corner, LVS, DRC and the drop among them, and fails two: one clock pin's slew at the typical corner (61.6 ps against 60 ps), and 17 routing markers and 2 supply shorts where the top's wires and its M6 supply strap meet the obstructions of the routed lane's abstract, which reach up to 0.8 um further than those of the tree-stage abstract that the tile was built with. `make targets` on it passes every target but flat hold: -7.2 ps at the slow corner and -0.1 ps at the fast one, from the lanes' flush outputs into the merge's skid registers, since the tree was balanced to the lane's tree-stage views (DR-23; run tile_route_7, balanced to the routed lane's views, passed with +3.2 ps). Run tile_route_9, the tile rebuilt from synthesis on the routed lane's views and abstract with the slow-corner clock slew limit lowered to 64 ps, was still building when these figures were written.
-- **Final revision.** The final lane was rebuilt on the new grid (run lane_final_4, scripts of commit b590c66): 0 router violations after 8 iterations, repeating run lane_final_3 figure for figure up to its ECO round, which repairs 21 slew violations and adds 79 hold buffers on 156 rerouted nets; that round was still routing when these figures were written, so the final lane has no layout or sign-off on the new grid yet. Its layout on the earlier grid (run lane_final_2) gave SIGNOFF FAIL only on the VDD drop (0.540% against the lane's 0.5%, run lane_final_signoff_1), the fault that DR-22 removes; the base lane drops 0.351% on the new grid. The final revision's bench drops 12,288 of 24,576 probed rows before the bank write, reads 12,288 from the drop counter over AHB-Lite, and sustains 1.9868 records per cycle building and 1.9885 probing (CI trial of commit 695f928). The final tile is not built, and nothing of the final revision is signed off.
+- **Final revision.** The final lane was rebuilt on the new grid (run lane_final_4, scripts of commit b590c66): 0 router violations after 8 iterations, repeating run lane_final_3 figure for figure up to its ECO round, which repaired 21 slew violations and added 79 hold buffers, and routed the 156 changed nets with 0 violations (setup +7.8 ps, hold +7.2 ps in the round's own timing); its GDS and its sign-off had not finished when these figures were written, so the final lane has no sign-off on the new grid yet. Its layout on the earlier grid (run lane_final_2) gave SIGNOFF FAIL only on the VDD drop (0.540% against the lane's 0.5%, run lane_final_signoff_1), the fault that DR-22 removes; the base lane drops 0.351% on the new grid. The final revision's bench drops 12,288 of 24,576 probed rows before the bank write, reads 12,288 from the drop counter over AHB-Lite, and sustains 1.9868 records per cycle building and 1.9885 probing (CI trial of commit 695f928). The final tile is not built, and nothing of the final revision is signed off.
 
 Figures come from the runs named beside them, built with the scripts of commits b590c66 (both lanes), dde9e71 (tile) and 3a28a39 (the tile's setup swaps), and signed off with the configuration of the same commits. The runs and their records are in `runs/`.
 
@@ -51,7 +51,7 @@ The following table compares the specification's targets, as the requirements gi
 
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
-Closed: the specification, interface and design review (DR-1 to DR-22; DR-23 is open), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and the flush engine's lost rows), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail (DR-22), the top grid (DR-20), the cloned clock gates (DR-21), `scan_en` timed in shift mode at both levels, the ECO round's hold buffers with routing confined to the changed nets at the tile (runs tile_route_7 and tile_route_8; the final lane's round with 79 buffers was still routing), sign-off's last setup and hold misses taken by threshold-voltage swaps on the routed database, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
+Closed: the specification, interface and design review (DR-1 to DR-22; DR-23 is open), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and the flush engine's lost rows), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail (DR-22), the top grid (DR-20), the cloned clock gates (DR-21), `scan_en` timed in shift mode at both levels, the ECO round's hold buffers with routing confined to the changed nets at both levels (runs tile_route_7, tile_route_8 and lane_final_4), sign-off's last setup and hold misses taken by threshold-voltage swaps on the routed database, the final revision's flow with frozen pins and the DEF comparison, and RTL freeze.
 Open against sign-off: the tile's clock slew and its routing against the routed lane's abstract (run tile_signoff_8), and flat hold (run tile_route_8), all three to be shown on run tile_route_9, whose tile is built on the routed lane's views and abstract with a lower clock slew limit; the final revision's tile; the scan shift and four-state checks on the final revision's netlists; and `make signoff` end to end, which has never been run whole.
 Further weaknesses: the sign-off graph's new order (the whole tile after the lane's GDS, since a tile built on the tree-stage views missed flat hold and met the routed lane's larger obstructions) lengthens `make signoff`: by this session's stage times (lane about 2 h to GDS, tile about 2 h 20 min to GDS and 1 h 15 min of sign-off, at seven or eight threads) the base revision alone takes about 5 h 40 min with the tile waiting for the lane, so the six-hour goal for both revisions is not met; a lane abstract whose obstructions do not depend on the lane's routing would let the tile start early again, and was not tried. The stage times of this session are 40 to 45% below the earlier sessions' at the same thread counts, on a replaced machine, and do not compare with them. Sign-off's DRC draws a sample of windows. One control mutant of the tile survives the bench (a lane's run enable loaded one cycle early): `make mutant-proof` proves it equivalent at the tile and fails as it must on a planted fault.
 
