@@ -62,7 +62,7 @@ routed wire                     351,919 um      354,028 um
 detailed route wall time        2 h 17 min      2 h 49 min
 ==============================  ==============  ==============
 
-The detailed route ran beside the tile's sign-off and two helper runs, so
+The detailed route ran beside the tile's sign-off and two other runs, so
 its wall time is longer at the same CPU time (15 h 46 min).
 
 The first finish ran with an ECO round then being extended to add hold

@@ -134,7 +134,7 @@ Iteration  tile_route_4                tile_route_5
 =========  ==========================  ==========================
 
 The three full passes took 8 h 6 min of CPU against 23 h 30 min. The wall
-times ran beside the lane's sign-off, the CI trial and two helper runs,
+times ran beside the lane's sign-off, the CI trial and two other runs,
 so they are longer than seven idle threads would give.
 
 4. Detailed routing
