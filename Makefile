@@ -234,8 +234,10 @@ signoff:
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_RUNS)/steps.txt) failed"
 	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq $(SIGNOFF_STEPS)
 
-# The lanes build one after the other in one chain, the tiles in the other,
-# each tile step waiting for the lane steps that it reads
+# The two lanes build side by side, since the final revision's lane and
+# tile are the longest chain. The base tile takes the base lane's slot once
+# that lane is routed, and each tile step waits for the lane steps that it
+# reads.
 .PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
         sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
 signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
@@ -246,7 +248,7 @@ sg-lane-cts:
 sg-lane-gds: sg-lane-cts
 	-$(FULL_STEP) lane_build $(MAKE) finish-lane -o sizes
 
-sg-lane-final-cts: sg-lane-gds
+sg-lane-final-cts:
 	-$(FULL_STEP) lane_final_cts $(MAKE) cts-lane-final -o sizes
 
 sg-lane-final-gds: sg-lane-final-cts
@@ -264,12 +266,14 @@ sg-tile-final-droute: sg-tile-eco sg-lane-final-gds
 sg-tile-final-eco: sg-tile-final-droute
 	-$(FULL_STEP) tile_final_build $(MAKE) tile-eco-final
 
-# Sign-off runs on seven cores each, each after the build that it reads
+# Sign-off runs on seven cores each, each after the build that it reads. A
+# lane's run also waits for the tile step that is next on the longest chain,
+# so that it takes no slot from that step.
 .PHONY: signoff-run-lane signoff-run-lane-final signoff-run-tile signoff-run-tile-final
-signoff-run-lane: sg-lane-gds
+signoff-run-lane: sg-lane-gds | sg-tile-eco
 	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 7
 
-signoff-run-lane-final: sg-lane-final-gds
+signoff-run-lane-final: sg-lane-final-gds | sg-tile-final-droute
 	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
 	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 7
 
