@@ -237,7 +237,10 @@ signoff:
 # The two lanes build side by side, since the final revision's lane and
 # tile are the longest chain. The base tile takes the base lane's slot once
 # that lane is routed, and each tile step waits for the lane steps that it
-# reads.
+# reads. The final tile waits for the base tile's detailed route, not its
+# ECO round: the base tile's synthesis sets both tiles' sizes, and the
+# final tile's route then overlaps only the base tile's ECO round, so that
+# no more than two detailed routes run at once.
 .PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
         sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
 signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
@@ -260,7 +263,7 @@ sg-tile-droute: sg-lane-gds
 sg-tile-eco: sg-tile-droute
 	-$(FULL_STEP) tile_build $(MAKE) tile-eco
 
-sg-tile-final-droute: sg-tile-eco sg-lane-final-gds
+sg-tile-final-droute: sg-tile-droute sg-lane-final-gds
 	-$(FULL_STEP) tile_final_route $(MAKE) tile-droute-final $(LANE_ROUTED_FINAL) -o tile-sizes
 
 sg-tile-final-eco: sg-tile-final-droute
