@@ -190,3 +190,19 @@ is the first ECO round with hold buffers to complete at the lane::
 The finish stage and the GDS were running, and the sign-off run
 lane_final_signoff_2 was to follow, when these figures were written;
 neither is recorded here.
+
+7. Run lane_final_5: a repeat, stopped in its ECO round
+========================================================
+
+The final lane was rebuilt from synthesis with the scripts of commit
+f102aa1 (those of run lane_final_4) at seven threads, beside run
+lane_route_10. It repeats run lane_final_4: global route 451,780 um, and
+the router's markers::
+
+    iteration   0       1      2      3   4   5   6   7
+    markers     18,427  3,111  2,583  62  14  11  11  0
+
+The detailed route took 1 h 8 min 51 s (peak 22.75 GB). The ECO round
+made the choice of run lane_final_4 (21 slew repairs, 79 hold buffers,
+156 nets to reroute), and its route of those nets was running when the
+machine was shut down; nothing after it is recorded.

@@ -128,3 +128,46 @@ Hold at sign-off (+6.4 ps) is above the flow's +0.3 ps at the slow
 corner; the flow's final report times both corners in one session with
 its own parasitics per corner, and the two were not reconciled path by
 path.
+
+6. Run lane_route_10: a repeat on a replaced machine
+=====================================================
+
+The build folder was empty again at the next session, so the lane was
+rebuilt from synthesis with scripts of commit f102aa1, whose lane scripts
+are those of run lane_route_9, at eight threads beside the final lane's
+build. It repeats run lane_route_9 figure for figure: global route
+442,608 um, and the router's markers::
+
+    iteration   0       1      2      3   4  5  6
+    markers     17,752  2,899  2,180  53  6  6  0
+    Total wire length = 354108 um.
+
+The detailed route took 55 min 24 s (6 h 37 min of CPU, peak 18.7 GB)
+beside the final lane's detailed route. The ECO round saw setup +11.2 ps
+(slow) and +54.0 ps (fast), hold -0.2 ps (slow) and +6.4 ps (fast),
+swapped one hold driver to reach +0.3 ps, and added no buffer.
+
+==========================  ===========
+Stage                       Wall time
+==========================  ===========
+synthesis (both revisions)  1 min 8 s
+floorplan and grid          1 min 20 s
+placement                   4 min 35 s
+clock tree and repair       1 min 56 s
+global route                4 min 46 s
+detailed route              55 min 24 s
+fill                        1 min 39 s
+final report and GDS        2 min 37 s
+total                       1 h 13 min
+==========================  ===========
+
+Sign-off run lane_signoff_7 (``signoff run signoff/sjt_lane.toml -j 5
+--record``) gave SIGNOFF PASS with 28 checks in 15 minutes, with the
+figures of run lane_signoff_6: setup +8.211 ps, hold +6.355 ps, power
+42.651 mW, wire 354,110 um, 43,429 synthesized cells, merge rate 0.9927,
+partition rate 1.9996 and credit request latency 5 cycles. Its DRC drew
+40 of 196 windows.
+
+The machine was shut down during that session, and the layout and the
+sign-off folder were lost with it; the figures above were copied from the
+logs while they stood.

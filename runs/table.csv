@@ -66,3 +66,8 @@ tile_signoff_7,sjt_tile,base,sign-off stopped after its timing group (one setup 
 tile_signoff_8,sjt_tile,base,full sign-off after the setup swaps (SIGNOFF FAIL: 27 passed; one clock pin's slew at TT; 17 markers and 2 shorts against the routed lane's abstract),38808,1.8,0,6.3,0,17,6802,tile_route_8.rst
 targets_tile_8,sjt_tile,base,make targets on tile_route_8 with lane_route_9 (flat hold -7.2 ps slow and -0.1 ps fast; every other target passes),,3.6,0,-7.2,,,,tile_route_8.rst
 lane_final_4,sjt_lane,final,ECO round (new grid; 0 router violations after 8 iterations; ECO round with 79 hold buffers and 156 rerouted nets at 0 violations; GDS and sign-off not recorded),,7.8,0,7.2,0,0,,lane_final_2.rst
+lane_route_10,sjt_lane,base,GDS (repeat of lane_route_9 on a replaced machine; figures equal; layout lost at shutdown),,11.2,0,0.3,0,0,,lane_route_9.rst
+lane_signoff_7,sjt_lane,base,full sign-off of lane_route_10 (SIGNOFF PASS: 28 passed; figures equal to lane_signoff_6),43429,8.2,0,6.4,0,0,,lane_route_9.rst
+lane_final_5,sjt_lane,final,ECO round (repeat of lane_final_4 up to the route of its 156 nets; stopped by the machine's shutdown),,7.8,0,7.3,0,0,,lane_final_2.rst
+tile_route_9,sjt_tile,base,clock tree (built on the routed lane of lane_route_10; stopped by the machine's shutdown),,,,,,,,
+tile_gp_final_1,sjt_tile,final,global placement on the placed lanes (signoff --early: SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass),,,,,,,,
