@@ -269,22 +269,23 @@ sg-tile-final-droute: sg-tile-droute sg-lane-final-gds
 sg-tile-final-eco: sg-tile-final-droute
 	-$(FULL_STEP) tile_final_build $(MAKE) tile-eco-final
 
-# Sign-off runs on seven cores each, each after the build that it reads. A
-# lane's run also waits for the tile step that is next on the longest chain,
-# so that it takes no slot from that step.
+# Sign-off runs on seven cores each, each after the build that it reads, at
+# the release bars: an item on the pending list fails the step rather than
+# leaving it open. A lane's run also waits for the tile step that is next on
+# the longest chain, so that it takes no slot from that step.
 .PHONY: signoff-run-lane signoff-run-lane-final signoff-run-tile signoff-run-tile-final
 signoff-run-lane: sg-lane-gds | sg-tile-eco
-	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --out $(SIGNOFF_RUNS)/sjt_lane -j 7
+	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --release --out $(SIGNOFF_RUNS)/sjt_lane -j 7
 
 signoff-run-lane-final: sg-lane-final-gds | sg-tile-final-droute
-	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml \
+	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml --release \
 	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 7
 
 signoff-run-tile: sg-tile-eco
-	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --out $(SIGNOFF_RUNS)/sjt_tile -j 7
+	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --release --out $(SIGNOFF_RUNS)/sjt_tile -j 7
 
 signoff-run-tile-final: sg-tile-final-eco
-	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml \
+	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml --release \
 	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 7
 
 # ===========================================================================
