@@ -406,6 +406,24 @@ handoff-revision:
 	    sjt_tile_shift.sdc=flow/sjt_tile/shift.sdc sjt_tile_views.sdc=flow/sjt_tile/func.sdc
 
 # ===========================================================================
+# The join filter's drop path
+# ===========================================================================
+# Setup slack at the slow corner through the filter's two drop nets, on the
+# routed lane of the final revision, where the drop lands on the bank
+# arbiter's path. The worst path is written beside the figures.
+FILTER_DB     ?= $(LANE_RESULTS)/final/6_final
+FILTER_REPORT ?= $(ROOT)/build/targets/final/filter_path.txt
+
+.PHONY: filter-path
+filter-path:
+	mkdir -p $(dir $(FILTER_REPORT))
+	$(ORFS) WORK_HOME=$(ROOT)/build/targets/final/work run RUN_SCRIPT=$(ROOT)/flow/scripts/filter_path.tcl \
+	    DESIGN_CONFIG=$(ROOT)/flow/sjt_lane/final.mk SJT_SIZES=$(SIZES) CORNERS=slow \
+	    FILTER_ODB=$(FILTER_DB).odb FILTER_SPEF=$(FILTER_DB).spef FILTER_REPORT=$(FILTER_REPORT) \
+	    RUN_LOG_NAME_STEM=filter_path
+	cat $(FILTER_REPORT)
+
+# ===========================================================================
 # Protocol models, outside CI
 # ===========================================================================
 .PHONY: model
