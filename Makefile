@@ -201,7 +201,7 @@ ci-tile:
 # rest still run.
 SIGNOFF_RUNS  = build/signoff_runs
 FULL_STEP     = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
-SIGNOFF_STEPS = 20
+SIGNOFF_STEPS = 21
 
 # The build and sign-off steps form one graph, run two jobs at a time, each
 # ORFS run serial on NUM_CORES threads: at most two detailed routes (about
@@ -237,12 +237,12 @@ signoff:
 # The two lanes build side by side, since the final revision's lane and
 # tile are the longest chain. The base tile takes the base lane's slot once
 # that lane is routed, and each tile step waits for the lane steps that it
-# reads. The final tile waits for the base tile's detailed route, not its
-# ECO round: the base tile's synthesis sets both tiles' sizes, and the
-# final tile's route then overlaps only the base tile's ECO round, so that
-# no more than two detailed routes run at once.
+# reads. The base tile's synthesis sets both tiles' sizes, so it is a step
+# of its own, and the final tile waits only for it and the final lane: the
+# two tiles' detailed routes may then run side by side, as the two lanes'
+# do (about 20 GB each).
 .PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
-        sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
+        sg-tile-sizes sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
 signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
 
 sg-lane-cts:
@@ -257,13 +257,16 @@ sg-lane-final-cts:
 sg-lane-final-gds: sg-lane-final-cts
 	-$(FULL_STEP) lane_final_build $(MAKE) finish-lane-final -o sizes
 
-sg-tile-droute: sg-lane-gds
-	-$(FULL_STEP) tile_route $(MAKE) tile-droute $(LANE_ROUTED)
+sg-tile-sizes: sg-lane-gds
+	-$(FULL_STEP) tile_sizes $(MAKE) tile-sizes $(LANE_ROUTED)
+
+sg-tile-droute: sg-tile-sizes
+	-$(FULL_STEP) tile_route $(MAKE) tile-droute $(LANE_ROUTED) -o tile-sizes
 
 sg-tile-eco: sg-tile-droute
 	-$(FULL_STEP) tile_build $(MAKE) tile-eco
 
-sg-tile-final-droute: sg-tile-droute sg-lane-final-gds
+sg-tile-final-droute: sg-tile-sizes sg-lane-final-gds
 	-$(FULL_STEP) tile_final_route $(MAKE) tile-droute-final $(LANE_ROUTED_FINAL) -o tile-sizes
 
 sg-tile-final-eco: sg-tile-final-droute
