@@ -57,6 +57,72 @@ proc sjt_driver {net} {
 set top_root [$block findNet $::sjt_top_tap]
 
 # ===========================================================================
+# Tree buffers at their loads
+# ===========================================================================
+# The tree builder's H-tree over the tall, narrow spine can leave a buffer
+# far from the loads that it drives: in the final revision's tile the
+# level-2 buffer of the gates' tree stood at y 198 um over leaves at y 30
+# to 76 um (184 um to the farthest), and the gates below it came 71 ps
+# after the lanes' registers, past any balance. Each buffer of the top's
+# two trees goes to the centroid of its loads, deepest level first, so
+# that every level follows the ones below it; its dummy loads go with it.
+# A centroid on a macro moves to the south edge of its halo. Leaves stay
+# where the tree builder's clustering put them.
+proc sjt_centre_tree_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_(\d+)_.*clk_top(_regs)?$} [$inst getName] -> level]} {
+            lappend buffers [list $level $inst]
+        }
+    }
+    if {![llength $buffers]} {
+        utl::error FLW 1118 "no buffer of the top's trees to place"
+    }
+    set moved 0
+    set farthest 0.0
+    foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+        set inst [lindex $entry 1]
+        set net [[$inst findITerm Y] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]]} {
+                lappend dummies $load
+                continue
+            }
+            lassign [$load getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        if {!$loads} continue
+        set x [expr {$sum_x / $loads / $dbu}]
+        set y [expr {$sum_y / $loads / $dbu}]
+        set south [sjt_in_macro $x $y]
+        if {$south ne ""} {
+            set y $south
+        }
+        lassign [$inst getLocation] old_x old_y
+        set distance [expr {(abs($old_x - $x * $dbu) + abs($old_y - $y * $dbu)) / $dbu}]
+        set farthest [expr {max($farthest, $distance)}]
+        foreach moving [list $inst {*}$dummies] {
+            $moving setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $moving setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    utl::info FLW 1119 [format "%d tree buffers placed at their loads, the farthest moved %.1f um" \
+        $moved $farthest]
+}
+sjt_centre_tree_buffers
+
+# ===========================================================================
 # SRAM clock pins
 # ===========================================================================
 # Each window SRAM joins the ungated leaf net whose buffer stands nearest to
