@@ -409,6 +409,25 @@ handoff-revision:
 	    sjt_tile_shift.sdc=flow/sjt_tile/shift.sdc sjt_tile_views.sdc=flow/sjt_tile/func.sdc
 
 # ===========================================================================
+# Placed cells by kind
+# ===========================================================================
+# The specification's table of placed cells, from each routed level of both
+# revisions (flow/targets/placed_cells.tcl)
+PLACED_CELLS_OUT ?= $(ROOT)/build/targets/placed_cells.txt
+
+.PHONY: placed-cells
+placed-cells:
+	mkdir -p $(dir $(PLACED_CELLS_OUT))
+	rm -f $(PLACED_CELLS_OUT)
+	for db in $(LANE_RESULTS)/base $(LANE_RESULTS)/final $(TILE_RESULTS)/base $(TILE_RESULTS)/final; do \
+	    echo "== $$db/6_final.odb" >>$(PLACED_CELLS_OUT); \
+	    SJT_ODB=$$db/6_final.odb openroad -no_init -no_splash -exit flow/targets/placed_cells.tcl \
+	        >$(PLACED_CELLS_OUT).log 2>&1 || { cat $(PLACED_CELLS_OUT).log; exit 1; }; \
+	    grep -E '^[a-z_]+ +[0-9]+$$' $(PLACED_CELLS_OUT).log >>$(PLACED_CELLS_OUT); \
+	done
+	cat $(PLACED_CELLS_OUT)
+
+# ===========================================================================
 # The join filter's drop path
 # ===========================================================================
 # Setup slack at the slow corner through the filter's two drop nets, on the
