@@ -31,6 +31,8 @@ sjt_lane_final,bench_filter_drop_count,12288
 sjt_lane_final,bench_filter_probe_rate,1.9885
 sjt_lane_final,bench_filter_rows_dropped,12288
 sjt_lane_final,bench_filter_rows_probed,24576
+sjt_lane_final,bench_flush_lost_cycles,33
+sjt_lane_final,bench_flush_span_cycles,179
 sjt_lane_final,bench_merge_rate,0.9927
 sjt_lane_final,bench_partition_rate,1.9996
 sjt_lane_final,bench_steady_from_ns,4522.7
