@@ -132,7 +132,8 @@ tile-eco:
 # Sign-off's last hold and setup misses, by a slower flavour of each hold
 # endpoint's driver and a faster flavour of each combinational cell on a
 # failing setup path (flow/scripts/hold_swaps.tcl). TILE_HOLD_REPORTS and
-# TILE_SETUP_REPORTS name sign-off's reports that show them.
+# TILE_SETUP_REPORTS name sign-off's reports that show them; the -final
+# target does the same on the final revision's tile.
 TILE_HOLD_REPORTS  ?=
 TILE_SETUP_REPORTS ?=
 .PHONY: tile-hold-swaps
@@ -142,6 +143,14 @@ tile-hold-swaps:
 	$(TILE_BASE) do-finish do-gds
 	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=base
 	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile base
+
+.PHONY: tile-hold-swaps-final
+tile-hold-swaps-final:
+	$(TILE_FINAL) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_swaps.tcl 'SJT_HOLD_REPORTS=$(TILE_HOLD_REPORTS)' \
+	    'SJT_SETUP_REPORTS=$(TILE_SETUP_REPORTS)'
+	$(TILE_FINAL) do-finish do-gds
+	$(MAKE) tile-lane-abstract ABSTRACT_REVISION=final
+	$(PYTHON) flow/stamp.py record $(TILE_BUILD) sjt_tile final
 
 tile-droute-final: tile-cts-final
 	$(TILE_FINAL) do-5_1_grt do-5_2_route

@@ -70,6 +70,9 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 | `make tile-hold-swaps` | sign-off's last hold and setup misses (`TILE_HOLD_REPORTS`, `TILE_SETUP_REPORTS`) taken by threshold-voltage swaps on the routed tile, then its finish stage and GDS |
 | `make signoff` | both revisions of every level rebuilt to GDS, then `signoff`, the project's own checks and the DEF comparison (outside CI) |
 | `make targets`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
+| `make filter-path` | setup slack through the join filter's drop nets on the routed final lane |
+| `make placed-cells` | placed cells of each routed level of both revisions by kind |
+| `make def-compare` | the two revisions' final DEFs of each level held to the same outline, pins and macros |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each revision and level in `build/handoff/REVISION/LEVEL`, with a manifest |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make xcheck`, `make scan-check` | four-state reset check and scan shift simulation |
