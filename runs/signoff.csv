@@ -65,7 +65,7 @@ sjt_tile,bench_steady_to_ns,19415.8
 sjt_tile,cell_area_um2,6801.86
 sjt_tile,core_area_um2,92477.3
 sjt_tile,die_area_um2,92599.4
-sjt_tile,excepted_endpoints,22896
+sjt_tile,excepted_endpoints,22898
 sjt_tile,exceptions,9
 sjt_tile,hold_slack_ns,0.006315
 sjt_tile,max_delays_ns,10.909
@@ -74,4 +74,4 @@ sjt_tile,power_mw,195.515
 sjt_tile,setup_slack_ns,0.001807
 sjt_tile,synth_cells,35348
 sjt_tile,timed_endpoints,55962
-sjt_tile,wire_length_um,480732
+sjt_tile,wire_length_um,467183
