@@ -12,7 +12,7 @@ Design review
 The plan was reviewed against the requirements before design work.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing and sign-off of a rebuilt tile and changed the order of the sign-off graph.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing and sign-off of a rebuilt tile and changed the order of the sign-off graph. DR-24 was found at the final tile's tree and changed where the tree's buffers stand.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -73,7 +73,7 @@ The Status column says whether that test or run has been carried out, and where 
      - high
      - Lane inputs are registered within 15% of the period and lane outputs come from a register within 25%. The top keeps at least 60% for its wire.
      - The lane's port budgets in its SDC, timed at the lane's placement and sign-off, and the flat timing run across the hierarchy.
-     - budgets in the lane SDC; lane ports pass sign-off in run lane_signoff_2; flat timing of run tile_route_3 misses hold by up to 10.7 ps from lane outputs to the merge's skid registers, since the top was balanced to the views of the lane's tree (open)
+     - budgets in the lane SDC; lane ports pass sign-off at both revisions (run release_1, lane hold +6.4 ps base and +3.0 ps final); flat timing of the base revision in run release_1 misses hold by up to 7.6 ps at the slow corner from lane 0's flush outputs into the first merge skid's registers (open, see DR-23)
    * - DR-9
      - A 116 x 108 um lane with 4,400 um2 of cells is at 48% only without keep-outs. With 2 um keep-outs and the plan's own flop count the final lane reaches 55 to 58%.
      - medium
@@ -85,7 +85,7 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - The 3% per rail is shared as 0.5% inside the lane and 2.5% from the bumps to the lane pins. Each bump feeds the grid at several points along the straps under its pad.
      - The sign-off IR check at both levels in the first full pass.
-     - lane 0.37% VDD, 0.38% VSS in run lane_signoff_2 (met); tile 3.49% VDD, 3.42% VSS from the bump points in run tile_signoff_2 (open)
+     - met with the grid of DR-20: in run release_1 the base lane drops 0.351% (VDD) and 0.378% (VSS), the final lane 0.336% and 0.362%, and the base tile's top 1.350% and 1.647% (1.389% and 1.696% in the final revision), within 3% with the lane's own drop
    * - DR-11
      - Inner key 7 has 600 records, two outer records have key 7. The sender still holds credits when the join sends repeat with a count from the records received, spends 4 of them first and rewinds from its own last record, so 4 pairs are lost without an error.
      - high
@@ -151,16 +151,22 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - Each gate on ``clk`` drives its registers directly from beside them: groups of at most 12 registers, a clone of the gate (ICGx5) at each group's centre, the clones of one gate on one branch buffer, and the balancing delay above the gates. Setup repair after the tree raises the gates' setup times by half, so that the enables keep margin through routing.
      - Gate enable slack at global route, run tile_route_5 (+14.2 ps on placement parasitics, +4.4 ps on the global route's); then sign-off on its routed layout.
-     - changed in the flow; the aim of +10 ps is met on placement parasitics only; on the routed tile of run tile_route_5, after its ECO round, sign-off's setup over every endpoint, the gate enables included, passes with +2.0 ps worst (run tile_signoff_4)
+     - changed in the flow; the aim of +10 ps is met on placement parasitics only; on the routed tile of run tile_route_5, after its ECO round, sign-off's setup over every endpoint, the gate enables included, passes with +2.0 ps worst (run tile_signoff_4); in run release_1 the base tile's sign-off found three clones of the router's second-stage gate 1.5 ps late, and four threshold-voltage swaps on the routed database took them
    * - DR-22
      - The plan's lane grid stops the cell grid's M5 straps 2 um from every SRAM, and the rows stop 2 um from it too. Under a bank's north or south edge the straps then ended below the top rail of the last row, so that rail had no via to M5 along the bank's whole width (24.3 um under banks 0 and 1). The final lane dropped 0.540% on VDD at a clock buffer on that rail under bank 1 (run lane_final_signoff_1) against the lane's 0.5%.
      - medium
      - The straps stop 1 um from an SRAM's north and south edges and 2 um from its pin edges, so they reach that rail, in both revisions and at both levels (the tile's window SRAMs had the same fault). Every M2 rail must be fed from the straps at most a strap pitch and a little apart: 2.8 um in the lane, 5.5 um in the tile's spine (``rail_feeds.tcl``, after the grid of every build of either level).
      - ``rail_feeds.tcl`` on the lane's earlier grid (fails, 2 stretches of 24.3 um) and on its new grid (passes, 1,139 rails); on the tile's earlier grid (fails, one stretch of 27 um beside window 0) and on its new grid (passes, 1,368 rails); both lanes rebuilt on the new grid (runs lane_route_9 and lane_final_4) and signed off.
-     - fixed at both levels; the base lane gives SIGNOFF PASS on the new grid with 0.351% on VDD (run lane_signoff_6); the final lane's rebuild on it (run lane_final_4) had not reached sign-off when this was written
+     - fixed at both levels; both lanes give SIGNOFF PASS at the release bars on the new grid in run release_1 (0.351% and 0.336% on VDD)
    * - DR-23
      - The plan's sign-off graph builds the tile's tree on the lane's tree-stage views, so that the tile need not wait for the lane's detailed route. The lane's registers sit at 482.3 ps in those views and about 10 ps earlier once routed, so the top's registers are balanced late against the lanes. The tile of run tile_route_8, so built, meets hold at sign-off (worst +6.3 ps) but misses it in flat timing by 7.2 ps at the slow corner and 0.1 ps at the fast corner, from the lanes' flush outputs into the merge's skid registers; run tile_route_7, whose tree was built on the routed lane's views, passed with +3.2 ps and +0.5 ps.
      - medium
      - The tile waits for the routed lane and is built from synthesis on its views and abstract, and the sign-off graph runs it after the lane's GDS. The same run showed the second reason to wait: its wires and M6 strap, laid against the tree-stage abstract, meet the routed lane's obstructions, which reach up to 0.8 um further (17 markers and 2 VSS shorts in run tile_signoff_8). The turnaround grows by the lane's whole build; an abstract whose obstructions do not depend on the lane's routing would undo that and was not tried.
-     - run tile_route_9: the tile rebuilt from synthesis on the routed lane of run lane_route_9, its sign-off and ``make targets``
-     - open: run tile_route_9 had not reached flat timing when these figures were written
+     - run release_1: the base tile rebuilt from synthesis on the routed base lane, its sign-off and ``make targets``
+     - partly fixed: in run release_1 the tile's wires and strap meet the routed lane's abstract without a marker and the clock pins' slew passes (sign-off), but flat hold still misses by 7.6 ps at the slow corner, all on lane 0's flush outputs into the first merge skid, so the tree-stage views were not the cause of that miss (run record release_1, Section 5); a hold margin at the top registers that capture lane outputs is the next attempt and was not run
+   * - DR-24
+     - The tree builder's H-tree for the clock gates over the tall, narrow spine placed buffers far from the loads that they drive. In the final tile of run release_1 the level-2 buffer of the gates' tree stood at y 198 um over leaves at y 30 to 76 um (184 um to the farthest), so the first merge skid's gates came 71 ps after the lanes' registers and the tree's balance, which can only add delay, stopped (FLW-1116).
+     - medium
+     - Each buffer of the top's two trees is placed at the centroid of its loads, deepest level first, before the balance (``post_cts.tcl``), in both revisions.
+     - The final tile's tree stage in run release_1: top register nets at 345.3 to 454.2 ps before the balance and 448.3 to 484.4 ps after it, with the lanes' registers at 466.6 ps; its sign-off.
+     - fixed in the flow: the final tile of run release_1 balanced as above and routed; it misses setup at sign-off on the merge skids' select paths (-18.0 ps), which are not clock paths; the base tile of the same run was built before the fix

@@ -343,7 +343,7 @@ The lanes stand at (0, 0) R0, (0, 144.816) MX, (194.832, 0) MY and (194.832, 144
 ========
 
 The requirements estimate a lane at about 27,000 cells and the top at about 13,000 cells of its own, so about 121,000 cells are placed in the tile.
-Synthesis gives 61% more for the base lane and 172% more for the top, and the routed tile places 216,318 cells.
+Synthesis gives 61% more for the base lane and 172% more for the top, and the routed tile places 215,643 cells in the base revision and 225,656 in the final one (run release_1).
 The counts below are standard cells. The SRAM macros (six in a lane, two at the top) are left out.
 
 14.1 Lane
@@ -413,30 +413,31 @@ Its register file differs only in one constant bit of ``ID``, which synthesis ma
 -----------------
 
 Placement, the clock tree and hold repair add buffers to the synthesized cells.
-The following table gives the placed cells of the routed base revision, from the lane of run lane_route_6 and the top of run tile_route_4. The final revision has no routed database yet.
+The following table gives the placed cells of both routed revisions, from the lanes and tiles of run release_1, counted by ``make placed-cells`` (``flow/targets/placed_cells.tcl``): clock tree buffers are the buffers and inverters that drive a clock net, and the other kinds follow the instance names that ORFS gives.
 
-=================================  ======  ======  =========
-Cells                              Lane    Top     Tile
-=================================  ======  ======  =========
-logic                              26,251  17,918  122,922
-flops                              8,106   10,306  42,730
-clock gates                        70      201     481
-ties                               142     65      633
-synthesis inverters and buffers    4,388   3,560   21,112
-buffers of placement and repair    2,511   2,957   13,001
-port buffers                       384     437     1,973
-hold buffers                       798     795     3,987
-clock tree buffers                 943     2,029   5,801
-clock tree dummy loads             689     922     3,678
-**placed cells**                   44,282  39,190  216,318
-estimate                           27,000  13,000  121,000
-tap cells                          3,105   3,596   16,016
-filler and decap cells             56,653  56,280  282,892
-=================================  ======  ======  =========
+=================================  =========  =========  =========  =========  =========  =========
+Cells                              Lane       Lane       Top        Top        Tile       Tile
+                                   base       final      base       final      base       final
+=================================  =========  =========  =========  =========  =========  =========
+logic                              26,251     27,696     17,918     17,870     122,922    128,654
+flops                              8,106      8,381      10,306     10,306     42,730     43,830
+clock gates                        70         70         825        827        1,105      1,107
+ties                               142        139        65         65         633        621
+synthesis inverters and buffers    4,388      4,451      3,560      3,560      21,112     21,364
+buffers of placement and repair    2,506      3,088      2,884      3,363      12,908     15,715
+port buffers                       384        388        430        388        1,966      1,940
+hold buffers                       750        770        1,692      1,632      4,692      4,712
+clock tree buffers                 944        1,056      829        742        4,605      4,966
+clock tree dummy loads             711        654        126        131        2,970      2,747
+**placed cells**                   44,252     46,693     38,635     38,884     215,643    225,656
+estimate                           27,000     27,000     13,000     13,000     121,000    121,000
+tap cells                          3,105      3,105      3,596      3,596      16,016     16,016
+filler and decap cells             56,744     57,450     73,684     74,262     300,660    304,062
+=================================  =========  =========  =========  =========  =========  =========
 
-The tile column counts four lanes and the top.
-Buffers added after synthesis make 28,440 of the tile's placed cells (13%).
-Without them the tile would place 187,878 cells, still 55% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
+The tile columns count four lanes and the top.
+Buffers added after synthesis make 27,141 of the base tile's 215,643 placed cells (13%) and 30,080 of the final tile's 225,656 (13%).
+Without them the base tile would place 188,502 cells, still 56% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
 
-The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,400 at the top, and about 216,000 placed in the tile.
+The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,400 at the top, and about 216,000 placed in the base tile (226,000 in the final one).
 Nothing was added to reach a size or left out to stay under one.

@@ -154,3 +154,161 @@ held low, as sign-off's functional mode does. The flow's final report
 (``6_final_figures.txt``) leaves ``scan_en`` free and times it at the
 functional clock, so its setup figure (-445.7 ps, from ``scan_en``) does
 not apply and is not used here.
+
+4. Base tile: sign-off and the last setup swaps
+===============================================
+
+The first release run of the base tile (step tile_signoff, 31 min at
+seven threads beside the final tile's build) gave SIGNOFF FAIL with 26
+checks passed::
+
+    fail setup/func/SS: -0.001453 ns (at least 0), u_router/beat_stream[6]$_SDFF_PN0_/QN to u_router/u_second/u_gate/u_icg_3/ENA; 3 of 22169 endpoints miss, by 0.002913 ns in all
+    fail pending/*: nothing fails under the pending row sjt_tile:routing: remove the row
+    fail pending/*: nothing fails under the pending row sjt_tile:clocks: remove the row
+    fail wire_length_um: 4.6718e+05, recorded as 4.8073e+05 (within 9.61e+03)
+
+The two pending rows of run tile_signoff_8 (the clock pin's slew at the
+typical corner, and the top's wires against the routed lane's abstract)
+no longer fail: the tile is built on the routed lane's abstract, and the
+worst clock pin slew is 43.1 ps (limit 60 ps). Both rows were removed.
+The record check failed because this build's wire is 2.8% shorter than
+the recorded one; ``signoff run --only routing,parasitics,exceptions
+--record`` wrote the new figures (467,183 um, 22,898 excepted endpoints)
+into ``runs/signoff.csv``, since a release run may not record.
+
+The setup miss is the clock gate of DR-21: the router's second-stage gate
+clones, 1.5 ps late. ``make tile-hold-swaps TILE_SETUP_REPORTS=...`` (step
+tile_swaps, 205 s with the finish stage and GDS) took four cells of the
+path one threshold voltage faster::
+
+    [INFO FLW-1121] u_router/rebuffer8658 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for setup at u_router/u_second/u_gate/u_icg_3/ENA
+    [INFO FLW-1121] u_router/place7449 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for setup at u_router/u_second/u_gate/u_icg_3/ENA
+    [INFO FLW-1121] u_router/_5199_ OA22x2_ASAP7_75t_R to OA22x2_ASAP7_75t_L for setup at u_router/u_second/u_gate/u_icg_3/ENA
+    [INFO FLW-1121] u_router/_5201_ OA22x2_ASAP7_75t_R to OA22x2_ASAP7_75t_L for setup at u_router/u_second/u_gate/u_icg_3/ENA
+    [WARNING FLW-1122] no cell to swap on the path from u_router/beat_stream[6]$_SDFF_PN0_ to u_router/u_second/u_gate/u_icg_5/ENA
+    [WARNING FLW-1122] no cell to swap on the path from u_router/beat_stream[6]$_SDFF_PN0_ to u_router/u_second/u_gate/u_icg_4/ENA
+    [INFO FLW-0973] 3 paths that miss, 4 cells swapped
+
+The other two paths share the swapped cells.
+
+5. Base revision: the project's own targets
+===========================================
+
+``make targets`` on the swapped base tile with the base lane (step
+targets, 322 s) fails flat timing only::
+
+    setup_slack_func_slow_ps             0.7
+    hold_slack_func_slow_ps              -7.6
+    hold_violations_func_slow            20
+    setup_slack_func_fast_ps             293.5
+    hold_slack_func_fast_ps              1.2
+    hold_slack_shift_slow_ps             -7.6
+    hold_slack_shift_fast_ps             1.2
+    FLAT_TIMING FAIL
+    clock_insertion_max_ps               498.7
+    clock_skew_ps                        84.8
+    clock_insertion_max_fast_ps          333.2
+    clock_skew_fast_ps                   58.3
+    CLOCK_INSERTION PASS
+    start_utilization_pct                48.64
+    UTILIZATION PASS
+    channel_west_um                      11.976
+    channel_east_um                      11.976
+    CHANNELS PASS
+    lane_slvt_share_pct                  22.93
+    top_slvt_share_pct                   16.57
+    tile_slvt_share_pct                  21.79
+    SLVT_SHARE PASS
+    PIN_SIDES PASS
+
+Every one of the 20 hold misses at the slow corner runs from lane 0's
+flush output registers into the first merge skid's store registers, with
+no logic between them (the worst, ``u_lane0/u_partition/u_flush/prt_data[95]``
+to ``u_merge/g_skid[0].u_skid/g_store[0].g_high.high_word[31]``)::
+
+                      389.6  389.6   clock network delay (propagated)
+                      495.0  495.0   clock network delay (propagated)
+                        8.0  503.0   clock uncertainty
+                      -16.0  487.0   clock reconvergence pessimism
+                        5.4  492.4   library hold time
+                              -7.6   slack (VIOLATED)
+
+The tile's tree was balanced to the routed lane's views this time (lane
+registers at 470.4 ps, as DR-23 asks), and the miss is as large as run
+tile_route_8's (-7.2 ps), so the tree-stage views were not its cause.
+What the two runs share: the first skid's store registers hang on gated
+clock nets that come at the late end of the top's nets (the same nets are
+the latest ones of the final tile, Section 6), and lane 0's flush
+registers come early in the lane's own tree, which spreads 71 ps (lane
+sign-off, ``clock_skew_ns``). The tile's hold repair and its ECO round
+time these paths through the lane's Liberty view and find them met (the
+round's worst hold +9.6 ps), and the flow's hold margin (``hold_margin.tcl``)
+covers the paths into the lanes and from the tile's inputs, not those out
+of the lanes. The next attempt is a hold margin on the clock pins of the
+top registers that capture lane outputs, in the tree stage's repair and
+in the ECO round's window; it was not run.
+
+6. Final tile
+=============
+
+The final tile's first start (Section 1) and the driver's first attempt
+stopped at its tree (step tile_final_route, 520 s)::
+
+    [INFO FLW-1113] lane registers at 466.6 ps, top register nets at 339.5 to 537.8 ps
+    [INFO FLW-1115] 0 delay buffers at the tap, latest top register net at 537.8 ps
+    [ERROR FLW-1116] no delay buffer was needed at the tap, so its delay is unknown
+
+The latest nets were the first merge skid's gated store clocks, 71 ps
+after the lanes' registers. The tree builder's H-tree for the clock gates
+had put its level-2 buffer ``clkbuf_2_0__f_clk_top`` at (155.1, 198.4) um
+over leaves at y 30 to 76 um, 184 um from the farthest and 144 um from
+their centroid; the leaf buffer of those gates saw 147.9 ps from that
+buffer's output. In the base tile the same buffers stood within 26 um of
+their loads' centroid in y. The top's tree buffers are now placed at the
+centroid of their loads, deepest level first (DR-24, commit 9344f94);
+the final tile was built again from its lane views with that commit's
+scripts (step tile_final_route, 3,253 s), and its tree came out as::
+
+    [INFO FLW-1119] 22 tree buffers placed at their loads, the farthest moved 151.6 um
+    [INFO FLW-1113] lane registers at 466.6 ps, top register nets at 345.3 to 454.2 ps
+    [INFO FLW-1115] 1 delay buffers at the tap, latest top register net at 477.7 ps
+    [INFO FLW-1117] round 1: 177 delay buffers, top register nets at 448.3 to 484.4 ps
+    flat insertion, latest            489.2 ps
+    flat skew                          41.1 ps
+
+The tree stage's setup repair ended at -48.2 ps on 10 endpoints, all on
+the merge skids' ready and head paths (``u_merge/g_skid[1].u_skid/prt_ready``
+worst), against +0.5 ps in the base tile: from a skid's read select
+through the low merge node's key comparison into the next skid's ready,
+about 830 ps of logic and wire, with the last wire into ``prt_ready``
+loaded with 19.6 fF. Global route 558,918 um without overflow; the router
+ended with 0 violations after 23 iterations in 37 min 22 s (peak
+19.4 GB), wire 472,170 um.
+
+The ECO round (step tile_final_build, 1,715 s) took setup at the slow
+corner from -49.4 ps to -21.7 ps with 135 threshold-voltage swaps, added
+424 hold buffers and rerouted 796 nets with 0 violations in five passes
+(2,181, 75, 49, 6, 6, 0) and 20 min 6 s; hold after it +14.9 ps (slow)
+and +3.5 ps (fast). A sign-off run of the timing group only
+(``--only slack``) then read::
+
+    fail setup/func/SS: -0.021721 ns (at least 0), u_merge/g_skid[2].u_skid/read_select[3]$_SDFFE_PP0P_/QN to u_merge/u_node_high/out_data[4]$_DFF_P_/D; 21 of 22179 endpoints miss, by 0.2383 ns in all
+
+``make tile-hold-swaps-final`` with that report (step tile_final_swaps,
+195 s) took seven cells of the worst path one threshold voltage faster,
+and the timing group read again::
+
+    fail setup/func/SS: -0.017969 ns (at least 0), u_merge/g_skid[2].u_skid/read_select[0]$_SDFFE_PP1P_/QN to u_merge/u_node_high/out_data[4]$_DFF_P_/D; 20 of 22179 endpoints miss, by 0.1851 ns in all
+
+The worst path now runs from ``u_merge/g_skid[2].u_skid/read_select[0]``
+through the skid's output select (OA222x2 and NAND2x1, regular threshold
+voltage), two buffers across the spine to the high merge node, its key
+comparison (OR3, OA211, OR4, AO221 and OA211, mostly SLVT) and its output
+select into ``u_merge/u_node_high/out_data[4]``. About half its cells are
+SLVT already; a further swap round on the new report was not run. These
+paths are the family of the base tile's -10.2 ps in run tile_route_8,
+and of its tree-stage figure of +0.5 ps in this run; what makes the final tile 20 ps worse
+on the same netlist was not found (its placement differs, since the final
+lane's views steer the timing-driven placement). Sizing and buffering on
+the routed database, or placing each skid's select logic beside the merge
+node that it feeds, are the next attempts; neither was run.

@@ -71,3 +71,7 @@ lane_signoff_7,sjt_lane,base,full sign-off of lane_route_10 (SIGNOFF PASS: 28 pa
 lane_final_5,sjt_lane,final,ECO round (repeat of lane_final_4 up to the route of its 156 nets; stopped by the machine's shutdown),,7.8,0,7.3,0,0,,lane_final_2.rst
 tile_route_9,sjt_tile,base,clock tree (built on the routed lane of lane_route_10; stopped by the machine's shutdown),,,,,,,,
 tile_gp_final_1,sjt_tile,final,global placement on the placed lanes (signoff --early: SIGNOFF PARTIAL; lock placement exceptions sdc constrained pass),,,,,,,,
+release_1_lane,sjt_lane,base,GDS and release sign-off (SIGNOFF PASS: 29 passed),43429,8.2,0,6.4,0,0,6951,release_1.rst
+release_1_lane_final,sjt_lane,final,GDS and release sign-off (SIGNOFF PASS: 30 passed; first run failed record for two unrecorded flush figures),45375,7.8,0,3.0,0,0,7316,release_1.rst
+release_1_tile,sjt_tile,base,GDS; release sign-off SIGNOFF PASS (30 passed) after 4 setup swaps; flat hold -7.6 ps (slow),35348,0.7,0,9.6,0,0,6778,release_1.rst
+release_1_tile_final,sjt_tile,final,GDS after the tree fix (DR-24); release sign-off SIGNOFF FAIL (setup -18.0 ps on 20 endpoints; record not yet written),35287,-18.0,-185.1,3.5,0,0,6812,release_1.rst
