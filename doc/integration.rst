@@ -17,12 +17,12 @@ The following table gives the two levels.
 ============  ===================  =====  =============  ===========  ==================
 Level         Die (um)             Pins   Signal layers  Supply pins  Last routed layout
 ============  ===================  =====  =============  ===========  ==================
-``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           tile_route_8, base
-``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           lane_route_9, base
+``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           release_1, both
+``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           release_1, both
 ============  ===================  =====  =============  ===========  ==================
 
 M8 and M9 carry power only. The pins of both revisions come from the committed lists ``flow/sjt_tile/frozen_pins.tcl`` (run tile_route_4) and ``flow/sjt_lane/frozen_pins.tcl`` (run lane_route_7).
-The final revision's lane was routed on an earlier grid (run lane_final_2); its tile has no layout yet.
+Both revisions of both levels were routed in run release_1, and the DEF comparison holds their die areas, pins and macros identical.
 
 ``make handoff`` empties ``build/handoff`` and writes the views of the base and then the final revision into ``build/handoff/REVISION/LEVEL``, from each level's routed database (``6_final``) in its build folder.
 The tile's Liberty views read the lane's hand-off views, so that the two levels agree.
@@ -51,9 +51,8 @@ The functional constraints of each level are its ``func.sdc`` followed by ``func
 The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_en`` is free in them and its arcs are in the views.
 The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
 
-The target in this form has not been run yet. An earlier form wrote the base revision's views of both levels on the layout of run tile_route_3.
-Run now, it would write the base revision and then stop at the final revision, which has no routed tile.
-The tile layout of run tile_route_8 was floorplanned and routed on the lane's tree-stage abstract, and sign-off finds its wires against the routed lane's abstract (Section 8), so its views are not for hand-off.
+``make handoff`` wrote every view of both revisions on the layouts of run release_1 in 517 s.
+The final revision's tile misses setup by 18.0 ps at the slow corner (Section 8), so its views describe a tile that is not signed off.
 
 2. Ports
 ========
@@ -136,18 +135,18 @@ Clock      Func period      Shift period  Domain
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation and 10% on the SRAM macros.
 
 Neighbouring tiles and the stream fabric balance to the insertion delay of ``clk`` below.
-It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tile of run tile_route_8 with the lane of run lane_route_9, flat from the ``clk`` pin to every register and SRAM clock pin.
+It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tiles and lanes of run release_1, flat from the ``clk`` pin to every register and SRAM clock pin.
 The following table gives the figures.
 
 =======================  ======  =========  =========  ======================
 Figure                   Limit   SS         FF         Final revision
 =======================  ======  =========  =========  ======================
-insertion delay, latest  590 ps  509.6 ps   332.0 ps   not yet measured
-skew                     100 ps  98.5 ps    57.7 ps    not yet measured
+insertion delay, latest  590 ps  498.7 ps   333.2 ps   496.6 ps SS, 336.8 ps FF
+skew                     100 ps  84.8 ps    58.3 ps    68.3 ps SS, 58.3 ps FF
 =======================  ======  =========  =========  ======================
 
 The figures are late arrivals with the 5% derate, so they read up to 5% high. They rest on typical-only SRAM views and are estimates.
-The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 314.5 ps in the tree-stage views of run lane_route_9.
+The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 302.7 ps in the routed base lane's view of run release_1 (299.5 ps final).
 The tree of run tile_route_8 was balanced to those tree-stage views, about 10 ps late against the routed lane, which costs flat hold from the lanes into the top (DR-23); a tile whose tree is balanced to the routed lane's views (run tile_route_7 on the lane of run lane_route_8) gave 488.5 ps and 79.4 ps at SS.
 The insertion delay of ``hclk`` is not measured, because the script leaves its register clock pins out.
 
@@ -165,7 +164,7 @@ read data                           clk to hclk     held while the synchronized 
 ==================================  ==============  ==============================================
 
 Each direction is bounded to one ``clk`` period (10 ns in shift) with clock latency ignored, and has no hold check.
-Sign-off's crossing check passes on the routed tile in run tile_signoff_8.
+Sign-off's crossing check passes on both routed tiles of run release_1.
 
 4. Supplies
 ===========
@@ -183,16 +182,16 @@ The following table gives each level's share and what was measured.
 ================================  =====  ================  ================  ==============
 Level                             Share  VDD               VSS               Run
 ================================  =====  ================  ================  ==============
-lane, own grid                    0.5%   0.351%            0.378%            lane_signoff_6
-top, bumps to lane pins           2.5%   1.349%            1.648%            tile_signoff_8
+lane, own grid                    0.5%   0.351%            0.378%            release_1
+top, bumps to lane pins           2.5%   1.350%            1.647%            release_1
 both levels added                 3%     1.70%             2.03%             the two above
-final revision, both levels       same   not yet measured  not yet measured  none
+final revision, both levels       same   1.73%             2.06%             release_1
 ================================  =====  ================  ================  ==============
 
 The grid above is the one that the current scripts build (specification, Section 10), with every M2 rail fed from the straps at most a strap pitch and a little apart (DR-22).
 The top's worst nodes are lane nodes (``u_lane0`` on VDD, ``u_lane3`` on VSS).
 
-Sign-off gives 195.5 mW for the tile with its lanes (run tile_signoff_8) and 42.7 mW for one lane (run lane_signoff_6), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
+Sign-off gives 195.5 mW for the base tile with its lanes and 42.7 mW for one base lane, 200.5 mW and 43.9 mW in the final revision (run release_1), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
 
 5. Scan
 =======
@@ -295,34 +294,27 @@ While a lane's built flag is clear, probe mode drops nothing, so a core reset be
 8. Checks
 =========
 
-The views rest on the runs in the following table. There is no silicon.
+The views rest on the runs in the following table, all of run release_1. There is no silicon.
 
-=======================  ================================  ===============================================
-Check                    Lane, base revision               Tile, base revision
-=======================  ================================  ===============================================
-layout                   lane_route_9                      tile_route_8, with the lane of lane_route_9
-sign-off                 SIGNOFF PASS, 28 checks passed    SIGNOFF FAIL, 27 groups passed (tile_signoff_8)
-                         (lane_signoff_6)
-setup, worst             +8.2 ps                           +1.8 ps (func, SS), after four setup swaps
-hold, worst              +6.4 ps                           +6.3 ps (FF)
-clock slew               pass                              one clock pin 61.6 ps against 60 ps (TT)
-LVS                      pass                              pass
-DRC, sampled windows     pass                              191 of 952, pass
-routing against the      not applicable                    17 markers and 2 VSS shorts where the top meets
-lane abstract                                              the routed lane's abstract
-static drop              Section 4                         Section 4
-flat timing              not applicable                    setup +3.6 ps (SS); hold -7.2 ps (SS) and
-                                                           -0.1 ps (FF), ``make targets``
-clock insertion, skew    not applicable                    met, Section 3
-scan shift               8 chains, 8,106 flops, 0 of 48    38 chains, 42,730 flops, 0 of 48 bits wrong
-                         bits wrong
-four-state reset         814 cycles, 0 unknown             899 ``clk`` and 327 ``hclk`` cycles, 0 unknown
-``scan_en`` in shift     scan_en_lane_1, Section 5         scan_en_tile_1, Section 5
-=======================  ================================  ===============================================
+=======================  ===========================  ===========================  ============================  ============================
+Check                    Lane, base                   Lane, final                  Tile, base                    Tile, final
+=======================  ===========================  ===========================  ============================  ============================
+sign-off, release bars   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks      SIGNOFF PASS, 30 checks       SIGNOFF FAIL, 29 checks pass
+setup, worst             +8.2 ps                      +7.8 ps                      +0.7 ps (func, SS)            -18.0 ps (func, SS), 20
+                                                                                                                 endpoints
+hold, worst              +6.4 ps                      +3.0 ps                      +9.6 ps                       +3.5 ps
+LVS and DRC (sampled)    pass                         pass                         pass                          pass
+frozen against base      not applicable               ports, pins pass             not applicable                pins, order, outline pass
+static drop              Section 4                    Section 4                    Section 4                     Section 4
+flat timing              not applicable               not applicable               hold -7.6 ps (SS)             setup -18.0 ps (SS)
+clock insertion, skew    not applicable               not applicable               met, Section 3                met, Section 3
+scan shift               8 chains, 0 of 48 bits       8 chains, 0 of 48 bits       38 chains, 42,730 flops, 0    38 chains, 43,830 flops, 0
+                         wrong                        wrong                        of 48 bits wrong              of 48 bits wrong
+four-state reset         814 cycles, 0 unknown        814 cycles, 0 unknown        899 clk, 327 hclk cycles, 0   899 clk, 327 hclk cycles, 0
+                                                                                   unknown                       unknown
+=======================  ===========================  ===========================  ============================  ============================
 
-The tile's open items are listed in ``signoff/pending``: the clock pin's slew, its routing against the routed lane's abstract and flat hold. Run tile_route_9 rebuilds the tile on the routed lane's views and abstract for all three; it had not finished when this table was written.
+The open items are listed in ``signoff/pending``: the final tile's setup on the merge skids' select paths, and flat timing (the base revision's hold from lane 0's flush outputs into the first merge skid, the final revision's setup of the same paths as sign-off).
 The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (the kit has no antenna rules).
-The flat hold misses run from the lanes' flush outputs straight into the merge's skid registers; sign-off, which times the lanes by their Liberty views, finds no hold miss on the same layout (worst +6.3 ps).
-
-The final revision has passed the bench (bench run filter). Its lane was routed on the earlier grid (run lane_final_2, SIGNOFF FAIL on the VDD drop that DR-22 removes) and is being rebuilt on the new grid (run lane_final_4); its tile has no layout.
-Its sign-off, flat timing, clock figures, static drop, the scan shift and four-state checks on its netlists, its views and the DEF comparison with the base revision (``make def-compare``) have not been run.
+The tile's sign-off times the lanes through their Liberty views, which read the lane-to-skid hold 17 ps more optimistically than flat timing through the lanes' netlists and SPEF.
+The join filter's drop path has +20.6 ps of setup at the slow corner on the routed final lane, and +99.5 ps into the bank arbiter's write-request registers (``make filter-path``).

@@ -315,7 +315,7 @@ Its sustained runs print the following figures, each over a steady window.
 =======================  ============================================================  ========
 Figure                   Meaning                                                       Target
 =======================  ============================================================  ========
-``merge_rate``           records per cycle out in merge mode, the lowest of random,   0.98
+``merge_rate``           records per cycle out in merge mode, the lowest of random,    0.98
                          duplicate-heavy and presorted runs
 ``partition_rate``       the lesser of records per cycle in and out in partition mode  1.96
 ``credit_latency``       worst cycles from a freed run slot to its request             8
@@ -441,3 +441,40 @@ Without them the base tile would place 188,502 cells, still 56% over the estimat
 
 The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,400 at the top, and about 216,000 placed in the base tile (226,000 in the final one).
 Nothing was added to reach a size or left out to stay under one.
+
+15. Measured figures
+====================
+
+The following table gives the figures of both revisions from run release_1, the run record of which names each step. Slacks are setup / hold in ps at each corner.
+
+.. csv-table::
+   :header: "Figure", "Limit", "Base revision", "Final revision", "Source"
+   :widths: 18, 18, 24, 24, 16
+
+   "Merge rate", "at least 0.98 records per cycle", "0.9927", "0.9927", "bench run merge_rate"
+   "Partition rate", "at least 1.96 records per cycle", "1.9996", "build 1.9868, probe 1.9885 (filter in)", "bench runs partition_workload and filter"
+   "Credit request after a freed slot", "at most 8 cycles", "5", "5", "every bench run"
+   "Filter drops before the bank write", "counted over AHB-Lite", "no filter", "12,288 of 24,576 probed rows dropped, 12,288 counted", "bench run filter"
+   "Coverage", "90% of lines and branches", "99.85% lines, 98.54% branches", "same RTL with the filter", "sign-off (coverage)"
+   "Lane starting utilization", "about 46% (base), 50% (final)", "48.64%", "50.75%", "flow/targets/utilization.py"
+   "Lane setup / hold, func (ps)", "met", "SS +8.2 / +7.6; TT +33.2 / +13.7; FF +46.2 / +6.4", "SS +7.8 / +3.5; TT +38.7 / +8.8; FF +51.6 / +8.2", "sign-off"
+   "Lane setup / hold, shift (ps)", "met", "SS +7331.8 / +7.2; TT +7464.3 / +13.3; FF +7533.0 / +6.4", "SS +7361.7 / +3.0; TT +7497.4 / +8.3; FF +7562.8 / +8.2", "sign-off"
+   "Tile setup / hold, func (ps)", "met", "SS +0.7 / +9.6; TT +213.2 / +12.5; FF +283.2 / +9.7", "SS -18.0 / +21.5; TT +192.9 / +16.9; FF +270.8 / +3.5", "sign-off"
+   "Tile setup / hold, shift (ps)", "met", "SS +6826.6 / +9.6; TT +7091.9 / +12.5; FF +7235.1 / +9.7", "SS +6737.6 / +11.3; TT +7022.9 / +11.2; FF +7181.4 / +3.5", "sign-off"
+   "Flat timing, func, slow", "met", "setup +0.7, hold -7.6 ps", "setup -18.0, hold +5.9 ps", "flow/targets/flat_timing.py"
+   "Flat timing, func, fast", "met", "setup +293.5, hold +1.2 ps", "setup +283.2, hold +3.5 ps", "flow/targets/flat_timing.py"
+   "Flat timing, shift, slow / fast", "met", "hold -7.6 / +1.2 ps", "hold +5.9 / +3.5 ps", "flow/targets/flat_timing.py"
+   "Clock insertion delay, flat", "at most 590 ps", "498.7 ps (slow), 333.2 ps (fast)", "496.6 ps (slow), 336.8 ps (fast)", "flow/targets/clock_insertion.py"
+   "Clock skew, flat", "at most 100 ps", "84.8 ps (slow), 58.3 ps (fast)", "68.3 ps (slow), 58.3 ps (fast)", "flow/targets/clock_insertion.py"
+   "Clock pin slew, worst", "at most 60 ps (typical)", "lane 28.0 ps, tile 43.1 ps", "lane 23.8 ps, tile 54.6 ps", "sign-off (clocks)"
+   "Static IR drop, VDD / VSS", "3% per rail, both levels added (0.5% lane, 2.5% top)", "lane 0.351% / 0.378%; top 1.350% / 1.647%; both 1.70% / 2.03%", "lane 0.336% / 0.362%; top 1.389% / 1.696%; both 1.73% / 2.06%", "sign-off (ir)"
+   "Power (typical, partition workload)", "none", "lane 42.7 mW, tile 195.5 mW", "lane 43.9 mW, tile 200.5 mW", "sign-off (power)"
+   "SLVT share of cells", "at most 28% per level and overall", "lane 22.93%, top 16.57%, tile 21.79%", "lane 22.91%, top 16.80%, tile 21.86%", "flow/targets/slvt_share.py"
+   "Channel between lanes", "at most 12 um", "11.976 um", "11.976 um", "flow/targets/channels.py"
+   "Pin sides and macro orientations", "as planned", "507 tile pins, 394 lane ports in place", "same", "flow/targets/pin_sides.py"
+   "Same outline, pins and macros", "identical", "reference", "identical die, 396 lane and 509 tile pins, 6 macros a level", "flow/def_compare.py; sign-off (frozen)"
+   "Cells, synthesized", "lane about 27,000, top about 13,000", "lane 43,429, top 35,348", "lane 45,375, top 35,287", "sign-off (size)"
+   "Cells, placed", "about 121,000 in the tile", "lane 44,252, top 38,635, tile 215,643", "lane 46,693, top 38,884, tile 225,656", "make placed-cells"
+   "Scan shift, every chain", "0 bits wrong", "lane 8 chains, tile 38 chains (42,730 flops)", "lane 8 chains, tile 38 chains (43,830 flops)", "flow/scan_shift.py"
+   "Four-state reset", "0 unknown", "lane 814 cycles, tile 899 clk and 327 hclk cycles", "same", "flow/xcheck.py"
+   "Sign-off at the release bars", "SIGNOFF PASS", "lane PASS (29), tile PASS (30)", "lane PASS (30), tile FAIL (setup)", "signoff run --release"

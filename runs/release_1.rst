@@ -312,3 +312,82 @@ on the same netlist was not found (its placement differs, since the final
 lane's views steer the timing-driven placement). Sizing and buffering on
 the routed database, or placing each skid's select logic beside the merge
 node that it feeds, are the next attempts; neither was run.
+
+7. Sign-off and the project's scripts, both revisions
+=====================================================
+
+All sign-off runs use ``--release`` and seven threads, each from the
+configuration and limits of the commit that was checked out when it ran
+(the limits did not change during the run).
+
+==========================  ==============================================  ==========
+Level and revision          Verdict                                         Wall time
+==========================  ==============================================  ==========
+``sjt_lane``, base          SIGNOFF PASS, 29 passed                         565 s
+``sjt_lane``, final         SIGNOFF FAIL, 29 passed, record failed for two  568 s
+                            flush figures missing from ``runs/signoff.csv``
+``sjt_lane``, final, again  SIGNOFF PASS, 30 passed (three threads)         1,434 s
+``sjt_tile``, base          SIGNOFF FAIL (Section 4)                        1,869 s
+``sjt_tile``, base, swaps   SIGNOFF PASS, 30 passed                         1,868 s
+``sjt_tile``, final         SIGNOFF FAIL, 29 passed; slack (-18.0 ps) and   1,700 s
+                            record (no recorded figures of this level)
+==========================  ==============================================  ==========
+
+The slacks, setup / hold in ps (sign-off's ``slack`` figures)::
+
+    level         mode   SS              TT              FF
+    lane base     func   +8.2 / +7.6     +33.2 / +13.7   +46.2 / +6.4
+    lane base     shift  +7331.8 / +7.2  +7464.3 / +13.3 +7533.0 / +6.4
+    lane final    func   +7.8 / +3.5     +38.7 / +8.8    +51.6 / +8.2
+    lane final    shift  +7361.7 / +3.0  +7497.4 / +8.3  +7562.8 / +8.2
+    tile base     func   +0.7 / +9.6     +213.2 / +12.5  +283.2 / +9.7
+    tile base     shift  +6826.6 / +9.6  +7091.9 / +12.5 +7235.1 / +9.7
+    tile final    func   -18.0 / +21.5   +192.9 / +16.9  +270.8 / +3.5
+    tile final    shift  +6737.6 / +11.3 +7022.9 / +11.2 +7181.4 / +3.5
+
+Static drop: lane 0.351% / 0.378% (base) and 0.336% / 0.362% (final);
+top 1.350% / 1.647% (base) and 1.389% / 1.696% (final), worst at
+``u_lane0`` on VDD and ``u_lane3`` on VSS. Power at the typical corner on
+the partition workload: lane 42.65 mW and 43.90 mW, tile 195.5 mW and
+200.5 mW. The final tile's frozen check passes on pins, pin order and
+outline against the base tile's DEF, and the final lane's on ports and
+pins.
+
+The project's scripts (steps of ``runs/release_1``'s driver, then by
+hand in the same form for the final revision)::
+
+    PASS def_compare 3s        sjt_lane: PASS, die area, 396 pins and 6 macros identical
+                               sjt_tile: PASS, die area, 509 pins and 6 macros identical
+    FAIL targets 322s          base: flat hold -7.6 ps (slow); every other target passes
+    FAIL targets_final 347s    final: flat setup -18.0 ps (slow); hold +5.9 ps (slow) and +3.5 ps (fast);
+                               insertion 496.6 ps, skew 68.3 ps; utilization 50.75%; SLVT 21.86%
+    PASS scan_shift 482s       8 chains of 8,106 and 8,381 flops; 38 chains of 42,730 and 43,830 flops;
+                               0 of 48 bits wrong in each; the check fails on a cut and a held chain
+    PASS xcheck_netlist 148s   lane 814 cycles, tile 899 clk and 327 hclk cycles, 0 unknown, both revisions
+
+The separate ``flat_timing`` steps of ``make signoff`` were not run,
+since ``make targets`` runs the same flat timing first.
+
+8. Hand-off views
+=================
+
+``make handoff NUM_CORES=2`` wrote GDS, LEF, Liberty of the slow,
+typical and fast corners (one session each), netlist, SPEF and the SDC
+of both modes for both levels of both revisions, with a manifest a
+folder, in 517 s. The manifests of both lanes say that the layout stamp
+differs from the checkout's sources, since flow scripts were added and
+changed after the lanes were built (the stamp hashes every flow file).
+The base tile's manifest says that it matches, because the swap stage
+recorded the stamp again after the tree-stage change of DR-24, although
+the base tile's tree ran on the scripts of commit 705f762: the stamp
+tells whether a later stage re-recorded it, not how every stage was
+built. The final revision's views are of a tile that misses setup.
+
+9. Wall time
+============
+
+From ``make signoff``'s start at 21:18:24 to the final tile's sign-off
+at about 01:59, 4 h 41 min, of which 36 min went to the failed start of
+the final tile and its tree fault (23:08 to 23:53), and about 30 min to
+the base tile's first sign-off and its swaps. The stage times are in
+Sections 2, 3 and 6 and in the table of Section 7.
