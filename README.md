@@ -59,7 +59,7 @@ The following table gives the specification's targets, as the requirements give 
 | Scan shift, every chain | 0 bits wrong | lane 8 chains, tile 38 chains (42,730 flops) | lane 8 chains, tile 38 chains (43,830 flops) | flow/scan_shift.py | met |
 | Four-state reset | 0 unknown | lane 814 cycles, tile 899 clk and 327 hclk cycles | same | flow/xcheck.py | met |
 | Sign-off at the release bars | SIGNOFF PASS | lane PASS (29), tile PASS (30) | lane PASS (30), tile FAIL (setup) | signoff run --release | base met; final open |
-| CI | about 20 minutes | 16 minutes |  | `.ci/run`, CI trial of commit 705f762 | met |
+| CI | about 20 minutes | 11 minutes |  | `.ci/run`, CI trial of commit 5851db7 | met |
 
 Every figure is from run release_1 (`runs/release_1.rst`); slacks are setup / hold in ps at each corner. The tile's sign-off times the lanes through their Liberty views, flat timing through their netlists and SPEF.
 
@@ -78,7 +78,7 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 16 minutes (CI trial of commit b590c66, beside two lane builds) |
+| `make ci` | the checks above, about 11 minutes (CI trial of commit 5851db7, beside a sign-off run) |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
 | `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
