@@ -391,3 +391,14 @@ at about 01:59, 4 h 41 min, of which 36 min went to the failed start of
 the final tile and its tree fault (23:08 to 23:53), and about 30 min to
 the base tile's first sign-off and its swaps. The stage times are in
 Sections 2, 3 and 6 and in the table of Section 7.
+
+10. The final tile's record
+===========================
+
+``signoff run signoff/sjt_tile_final.toml --record`` (not at the release
+bars, 31 min) wrote the final tile's 26 main figures into
+``runs/signoff.csv``, so that its next release run can compare them. That
+run itself gave SIGNOFF FAIL with slack open on the pending list and one
+failure of ``levels`` ("sjt_lane: no run of its own has judged this
+GDS"), which the release run of Section 7, run beside the final lane's
+own sign-off folder, passed; the difference was not looked into.

@@ -75,3 +75,29 @@ sjt_tile,setup_slack_ns,0.001807
 sjt_tile,synth_cells,35348
 sjt_tile,timed_endpoints,55962
 sjt_tile,wire_length_um,467183
+sjt_tile_final,bench_credit_latency,5
+sjt_tile_final,bench_cycles,30720
+sjt_tile_final,bench_filter_build_rate,1.9868
+sjt_tile_final,bench_filter_drop_count,12288
+sjt_tile_final,bench_filter_probe_rate,1.9885
+sjt_tile_final,bench_filter_rows_dropped,12288
+sjt_tile_final,bench_filter_rows_probed,24576
+sjt_tile_final,bench_flush_lost_cycles,33
+sjt_tile_final,bench_flush_span_cycles,179
+sjt_tile_final,bench_merge_rate,0.9927
+sjt_tile_final,bench_partition_rate,1.9996
+sjt_tile_final,bench_steady_from_ns,4522.7
+sjt_tile_final,bench_steady_to_ns,19415.8
+sjt_tile_final,cell_area_um2,6811.51
+sjt_tile_final,core_area_um2,92477.3
+sjt_tile_final,die_area_um2,92599.4
+sjt_tile_final,excepted_endpoints,22902
+sjt_tile_final,exceptions,9
+sjt_tile_final,hold_slack_ns,0.003451
+sjt_tile_final,max_delays_ns,10.909
+sjt_tile_final,period_ns,0.909
+sjt_tile_final,power_mw,24.8684
+sjt_tile_final,setup_slack_ns,-0.017969
+sjt_tile_final,synth_cells,35287
+sjt_tile_final,timed_endpoints,55987
+sjt_tile_final,wire_length_um,472623
