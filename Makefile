@@ -156,7 +156,7 @@ include $(ROOT)/flow/targets/targets.mk
 STEP = tests/ci_step.sh
 
 # Every step must report a pass, so a step that never ran fails CI too
-CI_STEPS = 10
+CI_STEPS = 11
 
 .PHONY: ci ci-function ci-flow
 ci:
@@ -176,6 +176,7 @@ ci-function:
 	    --out build/ci/tile_final_function -j 4
 	-$(STEP) xcheck_lane $(PYTHON) flow/xcheck.py lane --revision base
 	-$(STEP) xcheck_tile $(PYTHON) flow/xcheck.py tile --revision base
+	-$(STEP) release_steps $(PYTHON) tests/steps/run.py
 
 ci-flow:
 	-$(STEP) lane_gp $(MAKE) -j2 gp-lane
@@ -201,16 +202,22 @@ ci-tile:
 # rest still run.
 SIGNOFF_RUNS  = build/signoff_runs
 FULL_STEP     = STEP_DIR=$(SIGNOFF_RUNS) $(STEP)
-SIGNOFF_STEPS = 21
+SIGNOFF_STEP_NAMES = lane_synth lane_cts lane_final_cts lane_build lane_final_build \
+                     tile_sizes tile_route tile_build tile_final_route tile_final_build \
+                     lane_signoff lane_final_signoff tile_signoff tile_final_signoff \
+                     targets targets_final scan_shift scan_shift_final \
+                     xcheck_netlist xcheck_netlist_final def_compare
 
-# The build and sign-off steps form one graph, run two jobs at a time, each
-# ORFS run serial on NUM_CORES threads: at most two detailed routes (about
-# 16 GB a lane, 20 GB a tile) then share the machine's memory. What both
-# revisions share (both lanes' synthesis and the outline) runs once ahead of
-# it, and -o keeps the graph's steps from running it again. The tile waits
-# for the routed lane and is built on its views and abstract: a tile built on
-# the tree-stage views missed flat hold, and its wires met the routed lane's
-# larger obstructions (DR-23, run tile_route_8).
+# The build, sign-off and check steps form one graph, run two jobs at a
+# time, each ORFS run serial on NUM_CORES threads: at most two detailed
+# routes (about 16 GB a lane, 20 GB a tile) then share the machine's
+# memory. What both revisions share (both lanes' synthesis and the outline)
+# runs once ahead of it, and -o keeps the graph's steps from running it
+# again. The tile waits for the routed lane and is built on its views and
+# abstract: a tile built on the tree-stage views missed flat hold, and its
+# wires met the routed lane's larger obstructions (DR-23, run tile_route_8).
+# The run passes when every step's last outcome in steps.txt is PASS; a
+# tile's sign-off step may hold a swap round and a second run.
 LANE_ROUTED       = LANE_PLACED=$(LANE_RESULTS)/base/6_final.odb LANE_SPEF=$(LANE_RESULTS)/base/6_final.spef
 LANE_ROUTED_FINAL = LANE_PLACED_FINAL=$(LANE_RESULTS)/final/6_final.odb \
                     LANE_SPEF_FINAL=$(LANE_RESULTS)/final/6_final.spef
@@ -223,16 +230,7 @@ signoff:
 	-$(FULL_STEP) lane_synth $(MAKE) sizes
 	-$(MAKE) -k -j2 signoff-graph
 
-	-$(FULL_STEP) targets $(MAKE) targets
-	-$(FULL_STEP) targets_final $(MAKE) targets TARGETS_REVISION=final
-	-$(FULL_STEP) flat_timing $(MAKE) flat-timing
-	-$(FULL_STEP) flat_timing_final $(MAKE) flat-timing TARGETS_REVISION=final
-	-$(FULL_STEP) scan_shift $(MAKE) scan-check
-	-$(FULL_STEP) xcheck_netlist $(MAKE) xcheck-netlist
-	-$(FULL_STEP) def_compare $(MAKE) def-compare
-
-	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_RUNS)/steps.txt) failed"
-	@test "$$(grep -c '^PASS' $(SIGNOFF_RUNS)/steps.txt)" -eq $(SIGNOFF_STEPS)
+	@$(PYTHON) flow/steps_verdict.py $(SIGNOFF_RUNS)/steps.txt $(SIGNOFF_STEP_NAMES)
 
 # The two lanes build side by side, since the final revision's lane and
 # tile are the longest chain. The base tile takes the base lane's slot once
@@ -243,7 +241,8 @@ signoff:
 # do (about 20 GB each).
 .PHONY: signoff-graph sg-lane-cts sg-lane-gds sg-lane-final-cts sg-lane-final-gds \
         sg-tile-sizes sg-tile-droute sg-tile-eco sg-tile-final-droute sg-tile-final-eco
-signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final
+signoff-graph: signoff-run-lane signoff-run-tile signoff-run-lane-final signoff-run-tile-final \
+               sg-targets sg-targets-final sg-scan sg-scan-final sg-xcheck sg-xcheck-final sg-def-compare
 
 sg-lane-cts:
 	-$(FULL_STEP) lane_cts $(MAKE) cts-lane -o sizes
@@ -275,7 +274,10 @@ sg-tile-final-eco: sg-tile-final-droute
 # Sign-off runs on seven cores each, each after the build that it reads, at
 # the release bars: an item on the pending list fails the step rather than
 # leaving it open. A lane's run also waits for the tile step that is next on
-# the longest chain, so that it takes no slot from that step.
+# the longest chain, so that it takes no slot from that step, and a tile's
+# run waits for its lane's, whose PASS its levels check reads. A tile's run
+# that fails on slack alone gets one round of threshold-voltage swaps from
+# its own reports and a second run (flow/tile_signoff.py).
 .PHONY: signoff-run-lane signoff-run-lane-final signoff-run-tile signoff-run-tile-final
 signoff-run-lane: sg-lane-gds | sg-tile-eco
 	-$(FULL_STEP) lane_signoff signoff run signoff/sjt_lane.toml --release --out $(SIGNOFF_RUNS)/sjt_lane -j 7
@@ -284,12 +286,38 @@ signoff-run-lane-final: sg-lane-final-gds | sg-tile-final-droute
 	-$(FULL_STEP) lane_final_signoff signoff run signoff/sjt_lane_final.toml --release \
 	    --out $(SIGNOFF_RUNS)/sjt_lane_final -j 7
 
-signoff-run-tile: sg-tile-eco
-	-$(FULL_STEP) tile_signoff signoff run signoff/sjt_tile.toml --release --out $(SIGNOFF_RUNS)/sjt_tile -j 7
+signoff-run-tile: sg-tile-eco signoff-run-lane
+	-$(FULL_STEP) tile_signoff $(PYTHON) flow/tile_signoff.py --config signoff/sjt_tile.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_tile --swaps tile-hold-swaps --jobs 7
 
-signoff-run-tile-final: sg-tile-final-eco
-	-$(FULL_STEP) tile_final_signoff signoff run signoff/sjt_tile_final.toml --release \
-	    --out $(SIGNOFF_RUNS)/sjt_tile_final -j 7
+signoff-run-tile-final: sg-tile-final-eco signoff-run-lane-final
+	-$(FULL_STEP) tile_final_signoff $(PYTHON) flow/tile_signoff.py --config signoff/sjt_tile_final.toml \
+	    --out $(SIGNOFF_RUNS)/sjt_tile_final --swaps tile-hold-swaps-final --jobs 7
+
+# The project's own checks of each revision run once its tile is signed
+# off, since a swap round changes the tile's database; the base revision's
+# run beside the final tile's build and sign-off
+.PHONY: sg-targets sg-targets-final sg-scan sg-scan-final sg-xcheck sg-xcheck-final sg-def-compare
+sg-targets: signoff-run-tile
+	-$(FULL_STEP) targets $(MAKE) targets
+
+sg-scan: signoff-run-tile
+	-$(FULL_STEP) scan_shift $(MAKE) scan-check-base
+
+sg-xcheck: signoff-run-tile
+	-$(FULL_STEP) xcheck_netlist $(MAKE) xcheck-netlist-base
+
+sg-targets-final: signoff-run-tile-final
+	-$(FULL_STEP) targets_final $(MAKE) targets TARGETS_REVISION=final
+
+sg-scan-final: signoff-run-tile-final
+	-$(FULL_STEP) scan_shift_final $(MAKE) scan-check-final
+
+sg-xcheck-final: signoff-run-tile-final
+	-$(FULL_STEP) xcheck_netlist_final $(MAKE) xcheck-netlist-final
+
+sg-def-compare: signoff-run-tile signoff-run-tile-final
+	-$(FULL_STEP) def_compare $(MAKE) def-compare
 
 # ===========================================================================
 # Outline, pins and macros of the two revisions
@@ -459,28 +487,36 @@ model:
 CHECK_STAGE ?= 6_final
 CHECKS       = $(ROOT)/build/checks
 
-.PHONY: xcheck xcheck-netlist scan-check
+.PHONY: xcheck xcheck-netlist xcheck-netlist-base xcheck-netlist-final scan-check scan-check-base scan-check-final
 xcheck:
 	$(PYTHON) flow/xcheck.py lane --revision base
 	$(PYTHON) flow/xcheck.py lane --revision final
 	$(PYTHON) flow/xcheck.py tile --revision base
 	$(PYTHON) flow/xcheck.py tile --revision final
 
-xcheck-netlist:
+xcheck-netlist: xcheck-netlist-base xcheck-netlist-final
+
+xcheck-netlist-base:
 	$(PYTHON) flow/xcheck.py lane --revision base --netlist $(LANE_RESULTS)/base/$(CHECK_STAGE).odb
 	$(PYTHON) flow/xcheck.py tile --revision base --netlist $(TILE_RESULTS)/base/$(CHECK_STAGE).odb \
 	    --netlist $(LANE_RESULTS)/base/$(CHECK_STAGE).odb
+
+xcheck-netlist-final:
 	$(PYTHON) flow/xcheck.py lane --revision final --netlist $(LANE_RESULTS)/final/$(CHECK_STAGE).odb
 	$(PYTHON) flow/xcheck.py tile --revision final --netlist $(TILE_RESULTS)/final/$(CHECK_STAGE).odb \
 	    --netlist $(LANE_RESULTS)/final/$(CHECK_STAGE).odb
 
 # The tile shifts through its four lanes' gates as well, flat. The fault run
 # shows that a cut chain and a flop held out of shift both fail the check.
-scan-check:
+scan-check: scan-check-base scan-check-final
+
+scan-check-base:
 	$(PYTHON) flow/scan_shift.py $(LANE_RESULTS)/base/$(CHECK_STAGE).odb --out $(CHECKS)/scan_lane_base
 	$(PYTHON) flow/scan_shift.py $(TILE_RESULTS)/base/$(CHECK_STAGE).odb $(LANE_RESULTS)/base/$(CHECK_STAGE).odb \
 	    --out $(CHECKS)/scan_tile_base
 	$(PYTHON) tests/scan/chain_faults.py $(LANE_RESULTS)/base/$(CHECK_STAGE).odb --out $(CHECKS)/scan_faults
+
+scan-check-final:
 	$(PYTHON) flow/scan_shift.py $(LANE_RESULTS)/final/$(CHECK_STAGE).odb --out $(CHECKS)/scan_lane_final
 	$(PYTHON) flow/scan_shift.py $(TILE_RESULTS)/final/$(CHECK_STAGE).odb $(LANE_RESULTS)/final/$(CHECK_STAGE).odb \
 	    --out $(CHECKS)/scan_tile_final

@@ -12,7 +12,7 @@ Design review
 The plan was reviewed against the requirements before design work.
 Each finding came with a concrete failing case, and the plan was fixed before the RTL was written.
 A second review of the plan worked six more cases through it (DR-11 to DR-16). Each was run as a directed test on the RTL, and the RTL changed only where that test or the crossing rule required it.
-DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing and sign-off of a rebuilt tile and changed the order of the sign-off graph. DR-24 was found at the final tile's tree and changed where the tree's buffers stand.
+DR-17 was found at routing and changed the plan's lane floorplan. DR-18 was found at the lane's first sign-off run and added a hold budget at the lane's inputs. DR-19 to DR-21 were found at the tile's sign-off and changed the SRAM grids, the top grid and the tile's clock gates. DR-22 was found at the final lane's sign-off and changed the grid at the SRAMs' north and south edges at both levels. DR-23 was found in flat timing and sign-off of a rebuilt tile and changed the order of the sign-off graph. DR-24 was found at the final tile's tree and changed where the tree's buffers stand. DR-25 was found in flat timing of a tile that met hold at sign-off and changed the tile's ECO round.
 The following table lists the findings, the fix and the test or run that shows it.
 The Status column says whether that test or run has been carried out, and where its figure is recorded.
 
@@ -73,7 +73,7 @@ The Status column says whether that test or run has been carried out, and where 
      - high
      - Lane inputs are registered within 15% of the period and lane outputs come from a register within 25%. The top keeps at least 60% for its wire.
      - The lane's port budgets in its SDC, timed at the lane's placement and sign-off, and the flat timing run across the hierarchy.
-     - budgets in the lane SDC; lane ports pass sign-off at both revisions (run release_1, lane hold +6.4 ps base and +3.0 ps final); flat timing of the base revision in run release_1 misses hold by up to 7.6 ps at the slow corner from lane 0's flush outputs into the first merge skid's registers (open, see DR-23)
+     - budgets in the lane SDC; lane ports pass sign-off at both revisions (run release_1, lane hold +6.4 ps base and +3.0 ps final); flat timing of the base revision in run release_1 missed hold by up to 7.6 ps at the slow corner from lane 0's flush outputs into the first merge skid's registers; after the tile's ECO round with the lanes' arcs derated (DR-25) it passes with +11.1 ps (run tile_eco_1)
    * - DR-9
      - A 116 x 108 um lane with 4,400 um2 of cells is at 48% only without keep-outs. With 2 um keep-outs and the plan's own flop count the final lane reaches 55 to 58%.
      - medium
@@ -163,10 +163,16 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - The tile waits for the routed lane and is built from synthesis on its views and abstract, and the sign-off graph runs it after the lane's GDS. The same run showed the second reason to wait: its wires and M6 strap, laid against the tree-stage abstract, meet the routed lane's obstructions, which reach up to 0.8 um further (17 markers and 2 VSS shorts in run tile_signoff_8). The turnaround grows by the lane's whole build; an abstract whose obstructions do not depend on the lane's routing would undo that and was not tried.
      - run release_1: the base tile rebuilt from synthesis on the routed base lane, its sign-off and ``make targets``
-     - partly fixed: in run release_1 the tile's wires and strap meet the routed lane's abstract without a marker and the clock pins' slew passes (sign-off), but flat hold still misses by 7.6 ps at the slow corner, all on lane 0's flush outputs into the first merge skid, so the tree-stage views were not the cause of that miss (run record release_1, Section 5); a hold margin at the top registers that capture lane outputs is the next attempt and was not run
+     - partly fixed: in run release_1 the tile's wires and strap meet the routed lane's abstract without a marker and the clock pins' slew passes (sign-off), but flat hold still misses by 7.6 ps at the slow corner, all on lane 0's flush outputs into the first merge skid, so the tree-stage views were not the cause of that miss (run record release_1, Section 5); its cause was the lane view's single arc (DR-25), and flat hold passes after the ECO round that allows for it (run tile_eco_1)
    * - DR-24
      - The tree builder's H-tree for the clock gates over the tall, narrow spine placed buffers far from the loads that they drive. In the final tile of run release_1 the level-2 buffer of the gates' tree stood at y 198 um over leaves at y 30 to 76 um (184 um to the farthest), so the first merge skid's gates came 71 ps after the lanes' registers and the tree's balance, which can only add delay, stopped (FLW-1116).
      - medium
      - Each buffer of the top's two trees is placed at the centroid of its loads, deepest level first, before the balance (``post_cts.tcl``), in both revisions.
      - The final tile's tree stage in run release_1: top register nets at 345.3 to 454.2 ps before the balance and 448.3 to 484.4 ps after it, with the lanes' registers at 466.6 ps; its sign-off.
      - fixed in the flow: the final tile of run release_1 balanced as above and routed; it misses setup at sign-off on the merge skids' select paths (-18.0 ps), which are not clock paths; the base tile of the same run was built before the fix
+   * - DR-25
+     - A lane's Liberty view has one arc from its clock pin to each output, written from the lane's timing at one corner, and the top's early derate shortens that arc as one delay. Flat timing derates every cell of the lane's tree and output path instead, and read lane 0's flush output into the first merge skid 17.2 ps earlier (335.2 ps against the view's 352.1 ps at the slow corner). The base tile of run release_1 met hold at sign-off on that path (+9.6 ps) and missed it flat by 7.6 ps on 20 endpoints.
+     - medium
+     - The tile's ECO round derates the lanes' arcs at the early corner by 0.90 in place of the constraints' 0.95 for its own hold figures and repair (``SJT_ECO_LANE_EARLY_DERATE``), which takes about 18 ps off each path out of a lane; sign-off keeps its own constraints. The same round now repairs setup left after its swaps by sizing and buffering (``SJT_ECO_SETUP_MARGIN_PS``).
+     - Run tile_eco_1: both tiles' ECO rounds again on the routed databases of run release_1, their sign-off and flat timing
+     - fixed in the flow: base flat hold +11.1 ps (slow) and +6.3 ps (fast) after the round, against -7.6 ps (run tile_eco_1)

@@ -62,19 +62,19 @@ sjt_tile,bench_merge_rate,0.9927
 sjt_tile,bench_partition_rate,1.9996
 sjt_tile,bench_steady_from_ns,4522.7
 sjt_tile,bench_steady_to_ns,19415.8
-sjt_tile,cell_area_um2,6801.86
+sjt_tile,cell_area_um2,6787.72
 sjt_tile,core_area_um2,92477.3
 sjt_tile,die_area_um2,92599.4
 sjt_tile,excepted_endpoints,22898
 sjt_tile,exceptions,9
-sjt_tile,hold_slack_ns,0.006315
+sjt_tile,hold_slack_ns,0.00964
 sjt_tile,max_delays_ns,10.909
 sjt_tile,period_ns,0.909
-sjt_tile,power_mw,195.515
-sjt_tile,setup_slack_ns,0.001807
+sjt_tile,power_mw,195.475
+sjt_tile,setup_slack_ns,0.004124
 sjt_tile,synth_cells,35348
-sjt_tile,timed_endpoints,55962
-sjt_tile,wire_length_um,467183
+sjt_tile,timed_endpoints,55965
+sjt_tile,wire_length_um,467927
 sjt_tile_final,bench_credit_latency,5
 sjt_tile_final,bench_cycles,30720
 sjt_tile_final,bench_filter_build_rate,1.9868
@@ -88,7 +88,7 @@ sjt_tile_final,bench_merge_rate,0.9927
 sjt_tile_final,bench_partition_rate,1.9996
 sjt_tile_final,bench_steady_from_ns,4522.7
 sjt_tile_final,bench_steady_to_ns,19415.8
-sjt_tile_final,cell_area_um2,6811.51
+sjt_tile_final,cell_area_um2,6815.79
 sjt_tile_final,core_area_um2,92477.3
 sjt_tile_final,die_area_um2,92599.4
 sjt_tile_final,excepted_endpoints,22902
@@ -97,7 +97,7 @@ sjt_tile_final,hold_slack_ns,0.003451
 sjt_tile_final,max_delays_ns,10.909
 sjt_tile_final,period_ns,0.909
 sjt_tile_final,power_mw,24.8684
-sjt_tile_final,setup_slack_ns,-0.017969
+sjt_tile_final,setup_slack_ns,0.004463
 sjt_tile_final,synth_cells,35287
 sjt_tile_final,timed_endpoints,55987
-sjt_tile_final,wire_length_um,472623
+sjt_tile_final,wire_length_um,472909

@@ -90,9 +90,46 @@ proc sjt_eco_figures {figures stage} {
     return $slack
 }
 
+# A level's own setting, read back from the environment that the stage
+# started with where the stage has erased it; empty where the level has none
+proc sjt_level_setting {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    set value {}
+    set environ [open /proc/[pid]/environ rb]
+    foreach entry [split [read $environ] \0] {
+        regexp "^${name}=(.*)\$" $entry -> value
+    }
+    close $environ
+    return $value
+}
+
+# Hold from a hardened lane: the lane's Liberty view has one arc from its
+# clock pin to each output, which serves setup and hold alike, while flat
+# timing derates each of the lane's own tree and data cells at the early
+# corner. Run release_1 read lane 0's flush outputs into the first merge
+# skid 17.2 ps later through the view (arc 370.6 ps at 1.0, 352.1 ps after
+# the early derate) than flat timing did through the lane's cells (335.2 ps),
+# so the view's hold of +9.6 ps was -7.6 ps flat. For this round's hold
+# figures and repair only, a level with lanes derates the lanes' arcs by
+# SJT_ECO_LANE_EARLY_DERATE in place of the constraints' 0.95, which takes
+# some 18 ps off such a path. Sign-off reads its own constraints.
+set lane_early_derate [sjt_level_setting SJT_ECO_LANE_EARLY_DERATE]
+set sjt_lanes [get_cells -quiet -filter "ref_name==sjt_lane" *]
+if {$lane_early_derate ne {}} {
+    if {![string is double -strict $lane_early_derate] || ![llength $sjt_lanes]} {
+        utl::error FLW 980 "lane early derate '$lane_early_derate' on [llength $sjt_lanes] lanes"
+    }
+    set_timing_derate -early -cell_delay $lane_early_derate $sjt_lanes
+}
+
 set figures [open $::env(REPORTS_DIR)/5_3_eco.txt w]
 fconfigure $figures -buffering line
 puts $figures [format "%-28s %d" nets_renamed $renamed]
+if {$lane_early_derate ne {}} {
+    puts $figures [format "%-28s %.3f" lane_early_derate $lane_early_derate]
+}
 set slack_before [sjt_eco_figures $figures before]
 set setup_before [tcl::mathfunc::min [dict get $slack_before setup_slow] [dict get $slack_before setup_fast]]
 set hold_before  [tcl::mathfunc::min [dict get $slack_before hold_slow] [dict get $slack_before hold_fast]]
@@ -384,8 +421,28 @@ set hold_swapped [tcl::mathfunc::min [dict get $slack_swapped hold_slow] [dict g
 puts $figures [format "%-28s %.1f" hold_after_swaps_ps $hold_swapped]
 puts $figures [format "%-28s %.1f" hold_window_ps $hold_window]
 
+# Setup left after the swaps is repaired by sizing and buffering, up to
+# SJT_ECO_SETUP_MARGIN_PS, where the level sets it. The final tile's merge
+# paths kept -21.7 ps after three rounds of swaps in run release_1, with
+# about half their cells SLVT already: most of what is left is wire, behind
+# select buffers of fanout 60 and 69 that span the merge node. New and
+# resized cells are placed and routed with the hold buffers. Pin swaps and
+# gate clones would move loads between nets that keep their wires, buffer
+# removal would merge nets, and a threshold-voltage swap inside
+# repair_timing crashed the round before, so those moves are left out.
+set setup_margin [sjt_level_setting SJT_ECO_SETUP_MARGIN_PS]
+if {$setup_margin ne {} && ![string is double -strict $setup_margin]} {
+    utl::error FLW 981 "SJT_ECO_SETUP_MARGIN_PS '$setup_margin' is no number"
+}
+set setup_swapped [tcl::mathfunc::min [dict get $slack_swapped setup_slow] [dict get $slack_swapped setup_fast]]
+puts $figures [format "%-28s %.1f" setup_after_swaps_ps $setup_swapped]
+set setup_repair [expr {$setup_margin ne {} && $setup_swapped < $setup_margin}]
+if {$setup_margin ne {}} {
+    puts $figures [format "%-28s %.1f" setup_margin_ps $setup_margin]
+}
+
 set rerouted 0
-if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_slew_over]} {
+if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_slew_over] || $setup_repair} {
     set rerouted 1
     set_dont_use $::env(DONT_USE_CELLS)
     set wiring_start [sjt_wiring]
@@ -401,6 +458,15 @@ if {$hold_swapped < $hold_window || $slew_after_swaps > 0 || [dict size $clock_s
     if {$slew_after_swaps > 0} {
         repair_design -slew_margin $slew_margin -verbose
         puts $figures [format "%-28s %d" slew_violations_after_repair [sta::max_slew_violation_count]]
+    }
+    if {$setup_repair} {
+        sjt_functional 1
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -repair_tns 100 -verbose
+        set slack_repaired [sjt_eco_slack]
+        puts $figures [format "%-28s %.1f" setup_after_repair_ps \
+                           [tcl::mathfunc::min [dict get $slack_repaired setup_slow] [dict get $slack_repaired setup_fast]]]
+        sjt_functional 0
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -618,6 +684,18 @@ if {$setup_before < 0 || $rerouted} {
         sjt_extract $::sjt_eco_odb
     }
     set slack_after [sjt_eco_figures $figures after]
+
+    # The route of the changed nets costs the repaired paths some setup
+    # (the final tile's merge paths, repaired to +5.8 ps, read -2.2 ps
+    # once routed in run tile_eco_1). Where the level repairs setup and the
+    # routed figure misses, the cells on each failing path go one threshold
+    # voltage faster again, which keeps every wire.
+    set setup_after [tcl::mathfunc::min [dict get $slack_after setup_slow] [dict get $slack_after setup_fast]]
+    if {$rerouted && $setup_margin ne {} && $setup_after < 0} {
+        puts $figures [format "%-28s %d" setup_swaps_late [sjt_setup_swaps 3]]
+        puts $figures [format "%-28s %.3f" slvt_share_late [sjt_slvt_share]]
+        set slack_after [sjt_eco_figures $figures after_setup_swaps]
+    }
 
     # The buffers and their route can leave a hold miss of a few ps (-1.5 ps
     # at the fast corner on a scan path in run tile_route_7). The driver of

@@ -155,4 +155,12 @@ export PRE_FILLCELL_TCL      = $(SJT_FLOW)/scripts/eco.tcl
 # hops and gained 0.3 ns of 2 ns, with the buffer limit ahead. Hold is left
 # to the ECO round, which repairs on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The ECO round repairs setup by sizing and buffering up to 5 ps, since its
+# extraction read the final tile's worst setup as sign-off did (-21.7 ps in
+# run release_1) and the base tile's within 0.1 ps. It derates the lanes'
+# arcs at the early corner by 0.90 for its hold repair, since the lane's
+# view read hold from lane 0 into the merge 17.2 ps better than flat timing
+# (flow/scripts/eco.tcl).
+export SJT_ECO_SETUP_MARGIN_PS   = 5
+export SJT_ECO_LANE_EARLY_DERATE = 0.90
 export POST_FINAL_REPORT_TCL = $(SJT_FLOW)/scripts/final_figures.tcl
