@@ -96,7 +96,7 @@ sjt_tile_final,exceptions,9
 sjt_tile_final,hold_slack_ns,0.003451
 sjt_tile_final,max_delays_ns,10.909
 sjt_tile_final,period_ns,0.909
-sjt_tile_final,power_mw,24.8684
+sjt_tile_final,power_mw,200.467
 sjt_tile_final,setup_slack_ns,0.004463
 sjt_tile_final,synth_cells,35287
 sjt_tile_final,timed_endpoints,55987
