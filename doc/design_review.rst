@@ -163,16 +163,16 @@ The Status column says whether that test or run has been carried out, and where 
      - medium
      - The tile waits for the routed lane and is built from synthesis on its views and abstract, and the sign-off graph runs it after the lane's GDS. The same run showed the second reason to wait: its wires and M6 strap, laid against the tree-stage abstract, meet the routed lane's obstructions, which reach up to 0.8 um further (17 markers and 2 VSS shorts in run tile_signoff_8). The turnaround grows by the lane's whole build; an abstract whose obstructions do not depend on the lane's routing would undo that and was not tried.
      - run release_1: the base tile rebuilt from synthesis on the routed base lane, its sign-off and ``make targets``
-     - partly fixed: in run release_1 the tile's wires and strap meet the routed lane's abstract without a marker and the clock pins' slew passes (sign-off), but flat hold still misses by 7.6 ps at the slow corner, all on lane 0's flush outputs into the first merge skid, so the tree-stage views were not the cause of that miss (run record release_1, Section 5); its cause was the lane view's single arc (DR-25), and flat hold passes after the ECO round that allows for it (run tile_eco_1)
+     - fixed: in run release_1 the tile's wires and strap meet the routed lane's abstract without a marker and the clock pins' slew passes (sign-off), but flat hold still misses by 7.6 ps at the slow corner, all on lane 0's flush outputs into the first merge skid, so the tree-stage views were not the cause of that miss (run record release_1, Section 5); its cause was the lane view's single arc (DR-25), and flat hold passes after the ECO round that allows for it (run tile_eco_1)
    * - DR-24
      - The tree builder's H-tree for the clock gates over the tall, narrow spine placed buffers far from the loads that they drive. In the final tile of run release_1 the level-2 buffer of the gates' tree stood at y 198 um over leaves at y 30 to 76 um (184 um to the farthest), so the first merge skid's gates came 71 ps after the lanes' registers and the tree's balance, which can only add delay, stopped (FLW-1116).
      - medium
      - Each buffer of the top's two trees is placed at the centroid of its loads, deepest level first, before the balance (``post_cts.tcl``), in both revisions.
      - The final tile's tree stage in run release_1: top register nets at 345.3 to 454.2 ps before the balance and 448.3 to 484.4 ps after it, with the lanes' registers at 466.6 ps; its sign-off.
-     - fixed in the flow: the final tile of run release_1 balanced as above and routed; it misses setup at sign-off on the merge skids' select paths (-18.0 ps), which are not clock paths; the base tile of the same run was built before the fix
+     - fixed in the flow: the final tile of run release_1 balanced as above and routed; it missed setup at sign-off on the merge skids' select paths (-18.0 ps), which are not clock paths and which the ECO round now repairs (DR-25); in run release_2 both tiles were built with the fix (base tile: top register nets at 446.8 to 482.5 ps, lanes' registers at 469.2 ps) and signed off
    * - DR-25
      - A lane's Liberty view has one arc from its clock pin to each output, written from the lane's timing at one corner, and the top's early derate shortens that arc as one delay. Flat timing derates every cell of the lane's tree and output path instead, and read lane 0's flush output into the first merge skid 17.2 ps earlier (335.2 ps against the view's 352.1 ps at the slow corner). The base tile of run release_1 met hold at sign-off on that path (+9.6 ps) and missed it flat by 7.6 ps on 20 endpoints.
      - medium
      - The tile's ECO round derates the lanes' arcs at the early corner by 0.90 in place of the constraints' 0.95 for its own hold figures and repair (``SJT_ECO_LANE_EARLY_DERATE``), which takes about 18 ps off each path out of a lane; sign-off keeps its own constraints. The same round now repairs setup left after its swaps by sizing and buffering (``SJT_ECO_SETUP_MARGIN_PS``).
-     - Run tile_eco_1: both tiles' ECO rounds again on the routed databases of run release_1, their sign-off and flat timing
-     - fixed in the flow: base flat hold +11.1 ps (slow) and +6.3 ps (fast) after the round, against -7.6 ps (run tile_eco_1)
+     - Run tile_eco_1: both tiles' ECO rounds again on the routed databases of run release_1, their sign-off and flat timing; run release_2
+     - fixed: base flat hold +11.1 ps (slow) and +6.3 ps (fast) after the round, against -7.6 ps (run tile_eco_1); in run release_2 the base revision's flat hold is +12.4 ps (slow) and +6.4 ps (fast), the final revision's +15.3 ps and +3.5 ps, and the final tile's setup +4.5 ps at sign-off

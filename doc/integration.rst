@@ -17,12 +17,12 @@ The following table gives the two levels.
 ============  ===================  =====  =============  ===========  ==================
 Level         Die (um)             Pins   Signal layers  Supply pins  Last routed layout
 ============  ===================  =====  =============  ===========  ==================
-``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           release_1, both
-``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           release_1, both
+``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           release_2, both
+``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           release_2, both
 ============  ===================  =====  =============  ===========  ==================
 
 M8 and M9 carry power only. The pins of both revisions come from the committed lists ``flow/sjt_tile/frozen_pins.tcl`` (run tile_route_4) and ``flow/sjt_lane/frozen_pins.tcl`` (run lane_route_7).
-Both revisions of both levels were routed in run release_1, and the DEF comparison holds their die areas, pins and macros identical.
+Both revisions of both levels were routed in run release_2, and the DEF comparison holds their die areas, pins and macros identical.
 
 ``make handoff`` empties ``build/handoff`` and writes the views of the base and then the final revision into ``build/handoff/REVISION/LEVEL``, from each level's routed database (``6_final``) in its build folder.
 The tile's Liberty views read the lane's hand-off views, so that the two levels agree.
@@ -51,8 +51,8 @@ The functional constraints of each level are its ``func.sdc`` followed by ``func
 The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_en`` is free in them and its arcs are in the views.
 The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
 
-``make handoff`` wrote every view of both revisions on the layouts of run release_1 in 517 s.
-The final revision's tile misses setup by 18.0 ps at the slow corner (Section 8), so its views describe a tile that is not signed off.
+The views of both revisions were written on the layouts of run release_2 by ``make handoff-revision`` for each revision (the two halves of ``make handoff``), in 4 min for the base revision and 4 min for the final one.
+Both revisions of both levels are signed off (Section 8).
 
 2. Ports
 ========
@@ -135,18 +135,18 @@ Clock      Func period      Shift period  Domain
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation and 10% on the SRAM macros.
 
 Neighbouring tiles and the stream fabric balance to the insertion delay of ``clk`` below.
-It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tiles and lanes of run release_1, flat from the ``clk`` pin to every register and SRAM clock pin.
+It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tiles and lanes of run release_2, flat from the ``clk`` pin to every register and SRAM clock pin.
 The following table gives the figures.
 
 =======================  ======  =========  =========  ======================
 Figure                   Limit   SS         FF         Final revision
 =======================  ======  =========  =========  ======================
-insertion delay, latest  590 ps  498.7 ps   333.2 ps   496.6 ps SS, 336.8 ps FF
-skew                     100 ps  84.8 ps    58.3 ps    68.3 ps SS, 58.3 ps FF
+insertion delay, latest  590 ps  486.2 ps   327.6 ps   496.7 ps SS, 336.9 ps FF
+skew                     100 ps  78.2 ps    57.3 ps    68.3 ps SS, 58.4 ps FF
 =======================  ======  =========  =========  ======================
 
 The figures are late arrivals with the 5% derate, so they read up to 5% high. They rest on typical-only SRAM views and are estimates.
-The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 302.7 ps in the routed base lane's view of run release_1 (299.5 ps final).
+The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 302.7 ps in the routed base lane's view of run release_2 (299.5 ps final), the same as in run release_1, whose lanes run release_2 repeated.
 The tree of run tile_route_8 was balanced to those tree-stage views, about 10 ps late against the routed lane, which costs flat hold from the lanes into the top (DR-23); a tile whose tree is balanced to the routed lane's views (run tile_route_7 on the lane of run lane_route_8) gave 488.5 ps and 79.4 ps at SS.
 The insertion delay of ``hclk`` is not measured, because the script leaves its register clock pins out.
 
@@ -164,7 +164,7 @@ read data                           clk to hclk     held while the synchronized 
 ==================================  ==============  ==============================================
 
 Each direction is bounded to one ``clk`` period (10 ns in shift) with clock latency ignored, and has no hold check.
-Sign-off's crossing check passes on both routed tiles of run release_1.
+Sign-off's crossing check passes on both routed tiles of run release_2.
 
 4. Supplies
 ===========
@@ -182,16 +182,16 @@ The following table gives each level's share and what was measured.
 ================================  =====  ================  ================  ==============
 Level                             Share  VDD               VSS               Run
 ================================  =====  ================  ================  ==============
-lane, own grid                    0.5%   0.351%            0.378%            release_1
-top, bumps to lane pins           2.5%   1.350%            1.647%            release_1
+lane, own grid                    0.5%   0.351%            0.378%            release_2
+top, bumps to lane pins           2.5%   1.350%            1.647%            release_2
 both levels added                 3%     1.70%             2.03%             the two above
-final revision, both levels       same   1.73%             2.06%             release_1
+final revision, both levels       same   1.73%             2.06%             release_2
 ================================  =====  ================  ================  ==============
 
 The grid above is the one that the current scripts build (specification, Section 10), with every M2 rail fed from the straps at most a strap pitch and a little apart (DR-22).
 The top's worst nodes are lane nodes (``u_lane0`` on VDD, ``u_lane3`` on VSS).
 
-Sign-off gives 195.5 mW for the base tile with its lanes and 42.7 mW for one base lane, 200.5 mW and 43.9 mW in the final revision (run release_1), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
+Sign-off gives 195.2 mW for the base tile with its lanes and 42.7 mW for one base lane, 200.5 mW and 43.9 mW in the final revision (run release_2), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
 
 5. Scan
 =======
@@ -294,19 +294,20 @@ While a lane's built flag is clear, probe mode drops nothing, so a core reset be
 8. Checks
 =========
 
-The views rest on the runs in the following table, all of run release_1. There is no silicon.
+The views rest on the runs in the following table, all of run release_2. There is no silicon.
 
 =======================  ===========================  ===========================  ============================  ============================
 Check                    Lane, base                   Lane, final                  Tile, base                    Tile, final
 =======================  ===========================  ===========================  ============================  ============================
-sign-off, release bars   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks      SIGNOFF PASS, 30 checks       SIGNOFF FAIL, 29 checks pass
-setup, worst             +8.2 ps                      +7.8 ps                      +0.7 ps (func, SS)            -18.0 ps (func, SS), 20
-                                                                                                                 endpoints
-hold, worst              +6.4 ps                      +3.0 ps                      +9.6 ps                       +3.5 ps
+sign-off, release bars   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks      SIGNOFF PASS, 30 checks       SIGNOFF PASS, 31 checks
+                                                                                                                 (after the record fix)
+setup, worst             +8.2 ps                      +7.8 ps                      +5.0 ps (func, SS)            +4.5 ps (func, SS)
+hold, worst              +6.4 ps                      +3.0 ps                      +7.0 ps (FF)                  +3.5 ps (FF)
 LVS and DRC (sampled)    pass                         pass                         pass                          pass
-frozen against base      not applicable               ports, pins pass             not applicable                pins, order, outline pass
+frozen against base      not applicable               ports, pins pass             not applicable                ports, pins, order, outline
+                                                                                                                 pass
 static drop              Section 4                    Section 4                    Section 4                     Section 4
-flat timing              not applicable               not applicable               hold -7.6 ps (SS)             setup -18.0 ps (SS)
+flat timing              not applicable               not applicable               setup +5.0, hold +6.4 ps      setup +4.5, hold +3.5 ps
 clock insertion, skew    not applicable               not applicable               met, Section 3                met, Section 3
 scan shift               8 chains, 0 of 48 bits       8 chains, 0 of 48 bits       38 chains, 42,730 flops, 0    38 chains, 43,830 flops, 0
                          wrong                        wrong                        of 48 bits wrong              of 48 bits wrong
@@ -314,7 +315,7 @@ four-state reset         814 cycles, 0 unknown        814 cycles, 0 unknown     
                                                                                    unknown                       unknown
 =======================  ===========================  ===========================  ============================  ============================
 
-The open items are listed in ``signoff/pending``: the final tile's setup on the merge skids' select paths, and flat timing (the base revision's hold from lane 0's flush outputs into the first merge skid, the final revision's setup of the same paths as sign-off).
+Nothing is open: ``signoff/pending`` is empty. The final tile's release sign-off in run release_2 failed on one recorded figure (its power, recorded without the lanes' share by an earlier run) and passed when run again on the same GDS once that figure was corrected.
 The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (the kit has no antenna rules).
-The tile's sign-off times the lanes through their Liberty views, which read the lane-to-skid hold 17 ps more optimistically than flat timing through the lanes' netlists and SPEF.
+The tile's sign-off times the lanes through their Liberty views, which read hold out of a lane about 17 ps more optimistically than flat timing through the lanes' netlists and SPEF (DR-25); the tile's ECO round allows for it, and flat timing passes at both corners.
 The join filter's drop path has +20.6 ps of setup at the slow corner on the routed final lane, and +99.5 ps into the bank arbiter's write-request registers (``make filter-path``).

@@ -75,3 +75,9 @@ release_1_lane,sjt_lane,base,GDS and release sign-off (SIGNOFF PASS: 29 passed),
 release_1_lane_final,sjt_lane,final,GDS and release sign-off (SIGNOFF PASS: 30 passed; first run failed record for two unrecorded flush figures),45375,7.8,0,3.0,0,0,7316,release_1.rst
 release_1_tile,sjt_tile,base,GDS; release sign-off SIGNOFF PASS (30 passed) after 4 setup swaps; flat hold -7.6 ps (slow),35348,0.7,0,9.6,0,0,6778,release_1.rst
 release_1_tile_final,sjt_tile,final,GDS after the tree fix (DR-24); release sign-off SIGNOFF FAIL (setup -18.0 ps on 20 endpoints; record not yet written),35287,-18.0,-185.1,3.5,0,0,6812,release_1.rst
+tile_eco_1,sjt_tile,base,ECO round again on release_1's routed tile (lanes' arcs derated for hold; setup repair); sign-off SIGNOFF PASS (29 passed) with --record; flat hold +11.1 ps (slow),35348,4.1,0,9.6,0,0,6788,tile_eco_1.rst
+tile_eco_1_final,sjt_tile,final,ECO round again on release_1's routed tile (setup repair to 15 ps; late swaps); slack and routing groups with --record; flat timing passes,35287,4.5,0,3.5,0,0,6816,tile_eco_1.rst
+release_2_lane,sjt_lane,base,GDS and release sign-off (SIGNOFF PASS: 29 passed; DEF identical to release_1),43429,8.2,0,6.4,0,0,6951,release_2.rst
+release_2_lane_final,sjt_lane,final,GDS and release sign-off (SIGNOFF PASS: 30 passed; DEF identical to release_1),45375,7.8,0,3.0,0,0,7316,release_2.rst
+release_2_tile,sjt_tile,base,GDS and release sign-off (SIGNOFF PASS: 30 passed; no swap round); every project script passes,35348,5.0,0,7.0,0,0,6767,release_2.rst
+release_2_tile_final,sjt_tile,final,GDS; release sign-off failed record alone (recorded power without the lanes); after the record fix SIGNOFF PASS on the same GDS; every project script passes,35287,4.5,0,3.5,0,0,6816,release_2.rst

@@ -105,3 +105,89 @@ shift, fast        +7,224.4 ps   +6.3 ps
 
 against -7.6 ps of flat hold in release_1: the base revision's flat
 timing passes.
+
+4. Final tile
+=============
+
+The round ran twice more on the final tile's routed database after its
+first run with the base tile's setting; each run is the whole stage from
+``5_2_route.odb``.
+
+==============================  ==================  ==================  ==================
+Figure (ECO round's timing)     repair to 5 ps      repair to 15 ps     repair to 15 ps,
+                                                    (stopped in its     late swaps
+                                                    route)
+==============================  ==================  ==================  ==================
+setup before, slow              -49.4 ps            -49.4 ps            -49.4 ps
+setup swaps                     135                 135                 135
+setup after the swaps           -21.0 ps            -21.0 ps            -21.0 ps
+setup after repair              +5.8 ps             +7.4 ps             +7.4 ps
+cells resized                   11                  45                  45
+hold buffers and slew repairs   431                 441                 441
+nets routed again               828                 916                 916
+ECO route                       1,098 s, 0 markers  stopped             1,119 s, 0 markers
+setup once routed, slow         -2.2 ps             --                  -35.3 ps
+late swaps                      --                  --                  36
+setup after, slow               -2.2 ps             --                  +4.5 ps
+hold after, slow / fast         +12.8 / +3.5 ps     --                  +11.7 / +3.5 ps
+==============================  ==================  ==================  ==================
+
+The first run kept -2.2 ps once its changed nets were routed. The
+second was stopped in its route to add the late swaps, so that the third
+is the whole stage with them. In the third, the route took the repaired
+paths from +7.4 ps to -35.3 ps; which path lost 43 ps there was not read,
+since the late swaps (36 cells one threshold voltage faster, SLVT share
+15.4%) took setup to +4.5 ps. 15 ps is the setting of the stage that was
+run whole and signed off; whether 5 ps with the late swaps does better
+was not tried.
+
+Sign-off of the timing, routing, parasitics, exceptions and placement
+groups (``signoff run signoff/sjt_tile_final.toml --only
+slack,routing,parasitics,exceptions,placement --record``)::
+
+    FAIL  slack        36 of 37 items passed, 104 s
+            fail pending/*: nothing fails under the pending row sjt_tile_final:slack: remove the row
+
+Every timing item passed: setup +4.5 ps at the slow corner (-18.0 ps in
+release_1), hold +3.5 ps at the fast corner. The pending row was
+removed. The run renewed the final tile's setup slack, wire length
+(472,909 um, against 472,623) and cell area (6,815.8 um2, against 6,811.5)
+in ``runs/signoff.csv``. The other checks of the final tile were not run
+on this database here; the release run judges them.
+
+Flat timing (``make flat-timing TARGETS_REVISION=final``):
+
+=================  ============  ============
+Mode and corner    setup         hold
+=================  ============  ============
+func, slow         +4.5 ps       +15.3 ps
+func, fast         +283.3 ps     +3.5 ps
+shift, slow        +6,740.9 ps   +7.7 ps
+shift, fast        +7,166.8 ps   +3.5 ps
+=================  ============  ============
+
+5. Sign-off graph
+=================
+
+``make signoff`` changed with this run (commit e69f63f):
+
+- A tile's sign-off step runs ``flow/tile_signoff.py``: a release run,
+  and where it fails on the slack check alone, one round of
+  threshold-voltage swaps from that run's own setup and hold reports
+  (``make tile-hold-swaps``) and a second release run. Any other failing
+  check, an item that names no report or a missing report stops the step.
+  Release_1's base tile needed such a round by hand.
+- A tile's sign-off waits for its lane's, whose PASS its levels check
+  reads.
+- The project's checks run per revision once that revision's tile is
+  signed off: the base revision's beside the final tile's build and
+  sign-off. Flat timing runs once, inside ``make targets``, where
+  release_1 ran it twice.
+- The run's verdict is each step's last outcome (``flow/steps_verdict.py``),
+  so a step run again counts once.
+
+``tests/steps/run.py`` (a CI step) gives both scripts good and bad
+inputs: the verdict fails on a failed, missing or unknown step and an
+unread line; the sign-off step runs its swap round only on a slack
+failure with its reports, and fails when the second run fails. It passed
+12 of 12 cases.
