@@ -56,7 +56,9 @@ module sjt_egress
     output logic                          error
 );
 
-    localparam int COUNTER_BITS = 20;
+    // Credits and skips that the output partner grants are held to the 32-bit
+    // range of the record counters, which no partner reaches in one stream
+    localparam int COUNTER_BITS = 32;
     localparam int BEAT_BITS    = 2 + 8 + 2 * RECORD_BITS;
 
     // Mode flags, registered from the configuration that the register file
