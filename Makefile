@@ -156,7 +156,7 @@ include $(ROOT)/flow/targets/targets.mk
 STEP = tests/ci_step.sh
 
 # Every step must report a pass, so a step that never ran fails CI too
-CI_STEPS = 11
+CI_STEPS = 12
 
 .PHONY: ci ci-function ci-flow
 ci:
@@ -177,6 +177,7 @@ ci-function:
 	-$(STEP) xcheck_lane $(PYTHON) flow/xcheck.py lane --revision base
 	-$(STEP) xcheck_tile $(PYTHON) flow/xcheck.py tile --revision base
 	-$(STEP) release_steps $(PYTHON) tests/steps/run.py
+	-$(STEP) egress_counts $(PYTHON) tests/egress_counts/run.py
 
 ci-flow:
 	-$(STEP) lane_gp $(MAKE) -j2 gp-lane
@@ -523,9 +524,15 @@ scan-check-final:
 
 # The lane input mutant that survives the bench is proved equivalent at the
 # tile, and a fault planted in its copy must fail the same proof
-.PHONY: mutant-proof
+.PHONY: mutant-proof egress-counts
 mutant-proof:
 	tests/formal/run.sh
+
+# The bench's two long egress runs (more than 2^20 credits and skipped
+# records) in both revisions, outside the sign-off bench, whose runs
+# mutants and gate-level starts repeat
+egress-counts:
+	$(PYTHON) tests/egress_counts/run.py
 
 # ===========================================================================
 # Routed tile on a later lane abstract

@@ -897,6 +897,36 @@ module sjt_tile_tb;
         end
     endfunction
 
+    // After a skip that spans channels each channel keeps the tail of its sequence. Its first record
+    // is found within one lap of the channel's records, and each later one must follow it.
+    bit     suffix_mode = 1'b0;
+    int     suffix_count [CHANNELS];
+    int     suffix_next  [CHANNELS];
+
+    function automatic void match_suffix(input int chan, input logic [63:0] value);
+        int found;
+        if (suffix_count[chan] == 0) begin
+            found = -1;
+            for (int index = 0; index < out_lap[chan] && found < 0; index++) begin
+                if (expected_record(chan, index) == value) begin
+                    found = index;
+                end
+            end
+            if (found < 0) begin
+                fail($sformatf("%s: channel %0d record %016h is none of its records", case_name, chan, value));
+                found = 0;
+            end
+            suffix_next[chan] = found + 1;
+        end else begin
+            if (out_lap[chan] == 0 || expected_record(chan, suffix_next[chan]) != value) begin
+                fail($sformatf("%s: channel %0d record %016h out of its order after a skip", case_name, chan, value));
+            end
+            suffix_next[chan] += 1;
+        end
+        suffix_count[chan] += 1;
+        out_received += 1;
+    endfunction
+
     function automatic void check_egress_beat(input longint now);
         int count;
         int chan;
@@ -932,7 +962,7 @@ module sjt_tile_tb;
             end
             out_done = 1'b1;
             out_last_edge = now;
-            if (!finish_sent && !output_complete()) begin
+            if (!finish_sent && !suffix_mode && !output_complete()) begin
                 fail($sformatf("%s: last beat after %0d of %0d records", case_name, out_received, expect_total));
             end
             return;
@@ -950,8 +980,10 @@ module sjt_tile_tb;
             fail($sformatf("%s: merge beat with keep %b", case_name, egr_keep));
         end
 
-        // Only full segments leave before the input has ended, and they leave as full beats
-        if (case_mode == MODE_PARTITION && egr_keep != 2'b11 && !source_ended[case_in_sid]) begin
+        // Only full segments leave before the input has ended, and they leave as full beats. A skip that
+        // ends inside a beat leaves its second record alone, so the first beat after a long skip may hold one.
+        if (case_mode == MODE_PARTITION && egr_keep != 2'b11 && !source_ended[case_in_sid]
+            && !(suffix_mode && out_received == 0)) begin
             fail($sformatf("%s: channel %0d beat with keep %b before the input ended", case_name, chan, egr_keep));
         end
         egress_credits -= count;
@@ -959,9 +991,16 @@ module sjt_tile_tb;
             fail($sformatf("%s: egress record sent without a credit", case_name));
             egress_credits = 0;
         end
-        match_record(chan, egr_data[63:0], now);
-        if (count == 2) begin
-            match_record(chan, egr_data[127:64], now);
+        if (suffix_mode) begin
+            match_suffix(chan, egr_data[63:0]);
+            if (count == 2) begin
+                match_suffix(chan, egr_data[127:64]);
+            end
+        end else begin
+            match_record(chan, egr_data[63:0], now);
+            if (count == 2) begin
+                match_record(chan, egr_data[127:64], now);
+            end
         end
     endfunction
 
@@ -1449,6 +1488,8 @@ module sjt_tile_tb;
             out_lap[chan] = int'(out_words[OUTPUT_TABLE + chan][31:0]);
             out_count[chan] = out_lap[chan] * case_laps;
             out_position[chan] = 0;
+            suffix_count[chan] = 0;
+            suffix_next[chan] = 0;
         end
         queue_head = 0;
         queue_tail = 0;
@@ -2054,6 +2095,101 @@ module sjt_tile_tb;
         run_case("egress_pairs_part", "egress_pairs_part", CREDITS_BUFFER, 3);
         receiver_buffer = RECEIVER_BUFFER;
         receiver_step = RECEIVER_STEP;
+    endtask
+
+    // Output credits and skips of more than 2^20 records (interface, Section 3.2). The partition case
+    // sent 86 times over is 1,056,768 records, more than 2^20, at two records a beat.
+    localparam int LONG_LAPS  = 86;
+    localparam int LONG_GRANT = 1100000;
+    localparam int LONG_SKIP  = 1049576;
+    localparam int LONG_STILL = 20000;
+
+    // A grant or a skip of more than one instruction holds, in instructions of 65,535 and the rest
+    function automatic void push_egress_total(input logic [2:0] op, input int total);
+        int left;
+        left = total;
+        while (left > 0) begin
+            push_egress(op, case_out_sid, left > 65535 ? 65535 : left, 0);
+            left -= left > 65535 ? 65535 : left;
+        end
+    endfunction
+
+    // Waits for the last beat, or for neither input nor output to move for still_cycles
+    task automatic wait_last_or_still(input int still_cycles);
+        int still;
+        int seen;
+        still = 0;
+        seen = records_sent + out_received;
+        while (!out_done && still < still_cycles) begin
+            @(posedge clk);
+            still += 1;
+            if (records_sent + out_received != seen) begin
+                seen = records_sent + out_received;
+                still = 0;
+            end
+        end
+    endtask
+
+    // A receiver whose buffer holds 1,100,000 records grants it whole in the first cycles of the
+    // operation and nothing after it: every record goes out, then the last beat
+    task automatic test_egress_credits();
+        answer_delay = 2;
+        case_laps = LONG_LAPS;
+        start_case("partition_even", "partition_even", CREDITS_NONE);
+        case_laps = 1;
+        push_egress_total(OP_REQUEST, LONG_GRANT);
+        wait_last_or_still(LONG_STILL);
+        if (!out_done) begin
+            fail($sformatf("%s: %0d of %0d records out with %0d credits granted, then nothing for %0d cycles",
+                           case_name, out_received, expect_total, LONG_GRANT, LONG_STILL));
+            return;
+        end
+        end_case(1'b0, 1'b1);
+        if (out_received != expect_total) begin
+            fail($sformatf("%s: %0d of %0d records out with %0d credits granted", case_name, out_received,
+                           expect_total, LONG_GRANT));
+        end
+        $display("egress_credits: %0d records out against %0d credits granted at the start", out_received,
+                 LONG_GRANT);
+    endtask
+
+    // A receiver that skips 1,049,576 records before its first request: the rest go out, each channel
+    // the tail of its sequence, then the last beat
+    task automatic test_egress_skips();
+        int ends_wrong;
+        answer_delay = 2;
+        case_laps = LONG_LAPS;
+        suffix_mode = 1'b1;
+        start_case("partition_even", "partition_even", CREDITS_NONE);
+        case_laps = 1;
+        push_egress_total(OP_SKIP, LONG_SKIP);
+        wait (egress_head == egress_tail);
+        expect_total -= LONG_SKIP;
+        credit_mode = CREDITS_AMPLE;
+        wait_last_or_still(LONG_STILL);
+        if (!out_done) begin
+            fail($sformatf("%s: %0d records out after a skip of %0d, then nothing for %0d cycles", case_name,
+                           out_received, LONG_SKIP, LONG_STILL));
+            suffix_mode = 1'b0;
+            return;
+        end
+        end_case(1'b0, 1'b1);
+        suffix_mode = 1'b0;
+        if (out_received != expect_total) begin
+            fail($sformatf("%s: %0d records out after a skip of %0d, expected %0d", case_name, out_received,
+                           LONG_SKIP, expect_total));
+        end
+        ends_wrong = 0;
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            if (suffix_count[chan] > out_count[chan]
+                || (suffix_count[chan] > 0 && suffix_next[chan] % out_lap[chan] != 0)) begin
+                ends_wrong += 1;
+            end
+        end
+        if (ends_wrong != 0) begin
+            fail($sformatf("%s: %0d channels do not end on their last record after the skip", case_name, ends_wrong));
+        end
+        $display("egress_skips: %0d records out after a skip of %0d", out_received, LONG_SKIP);
     endtask
 
     task automatic test_ahb();
@@ -2866,6 +3002,12 @@ module sjt_tile_tb;
             end
             "ahb": begin
                 test_ahb();
+            end
+            "egress_credits": begin
+                test_egress_credits();
+            end
+            "egress_skips": begin
+                test_egress_skips();
             end
             "core_reset": begin
                 probe_credit_latency();
