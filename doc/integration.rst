@@ -237,22 +237,23 @@ The following table gives the two resets.
 Reset          Asserted           Released                          Effect
 =============  =================  ================================  ==================================================
 ``rst_n``      asynchronously     asynchronously, synchronized by   aborts the operation and clears every stream unit,
-                                  two flops, after at least two     credit count, run buffer pointer, segment table and
-                                  ``clk`` cycles low                the filters' built flags, keeping the configuration
+                                  two flops, after at least two     credit count, run buffer pointer, segment table,
+                                  ``clk`` cycles low                the filters' built flags, ``STATUS.PROTO_ERR`` and
+                                                                    the three counters, keeping the configuration
 ``hresetn``    on an ``hclk``     on an ``hclk`` edge               returns every ``hclk`` register to its reset
                edge                                                 value, while the core finishes its operation
 =============  =================  ================================  ==================================================
 
 Both resets act on clock edges, so each clock must run while its reset is low.
 While the core is in reset, and after it until software writes ``CONTROL.START``, the tile grants no credit, sends no beat or instruction, and drops every ingress beat and egress instruction without flagging an error. Credits that the partners held are lost.
-An AHB-Lite access to a core-side register during a core reset gets an ERROR response, and the first one after it completes normally.
-After a fabric reset an address phase in the first ``hclk`` cycle is captured, and no core-side access starts within four ``hclk`` cycles.
+An AHB-Lite access to a core-side register during a core reset, a write to a read-only one included, gets an ERROR response, and the first one after it completes normally.
+An address phase from the ``hclk`` cycle in which ``hresetn`` rises on is captured and completes, and no core-side access starts within four ``hclk`` cycles after a fabric reset.
 A start pending at a fabric reset runs whole or not at all, and ``STATUS.BUSY`` tells which.
 
 Software starts every operation in this order, which the design review fixed (DR-13):
 
 #. Write the configuration registers.
-#. Arm the upstream senders of the input streams.
+#. Arm the upstream senders of the input streams. An armed sender sends nothing, not even an empty ``last`` beat, before the tile's first request for its stream.
 #. Write ``CONTROL.START``. The write completes only once the core has taken the start, or has ignored it because ``STATUS.BUSY`` was 1.
 #. Read ``STATUS.BUSY`` back as 1. It reads 0 only for an operation whose output has no record.
 #. Only then let the downstream partner send its first request.

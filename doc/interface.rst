@@ -54,12 +54,12 @@ The core reset is held for at least two ``clk`` cycles after ``rst_n`` rises.
 --------------------
 
 A core reset aborts the running operation.
-It clears every stream unit, every credit count, the run buffers' pointers, the segment tables and the filters' built flags.
+It clears every stream unit, every credit count, the run buffers' pointers, the segment tables, the filters' built flags, ``STATUS.PROTO_ERR`` and the three counters.
 The register file keeps its configuration.
 While the core is in reset, and after it until software writes ``CONTROL.START``, the tile grants no credit, sends no instruction and no beat, and drops every ingress beat and egress instruction without flagging an error.
 Credits that the stream partners held are lost.
 Software restarts by stopping the downstream partner's stream, waiting until the links are quiet, and then starting the next operation in the order of Section 7.
-While the core is in reset, an AHB access to a core-side register (Section 5) gets an ERROR response, and a pending handshake is dropped.
+While the core is in reset, an AHB access to a core-side register (Section 5), a write to a read-only one included, gets an ERROR response, and a pending handshake is dropped.
 The first core-side access after the synchronized reset flag clears completes normally.
 
 A start whose handshake is under way when a core reset comes is either aborted by the reset or never taken, and ``STATUS.BUSY`` reads 0 after it.
@@ -71,7 +71,7 @@ A core reset that ends while the request is still high never takes that request 
 
 A fabric reset returns every ``hclk`` register to its reset value.
 The core finishes the operation that it is running with the configuration that it already holds.
-An address phase in the first ``hclk`` cycle after ``hresetn`` rises is captured and completes.
+An address phase from the ``hclk`` cycle in which ``hresetn`` rises on is captured and completes.
 A handshake that was pending when the fabric reset came is abandoned on the ``hclk`` side.
 The core completes its side of it if its synchronizer has already passed the request, and the ``hclk`` side raises no new request until the synchronized acknowledge is low again, so a stale acknowledge never completes a new access.
 A start that was pending therefore runs whole, with the configuration written before it, or not at all. Software reads ``STATUS.BUSY`` to tell which.
@@ -104,7 +104,7 @@ op    Name      Tile sends on ``ing_ins``                   Tile receives on ``e
 111   finish    an input stream that is no longer needed    stop output, end inputs, drain
 ====  ========  ==========================================  ==========================================
 
-A skip drops records without using credits, and successive skips add.
+A skip drops records without using credits, and successive skips add. A skip reaches the records that leave from the fourth cycle after the one in which it is on ``egr_ins``.
 A repeat moves the sender's read position back by ``param`` records from the last record that it sent, and successive repeats add.
 The tile sends a repeat only when every credit that it granted on that stream has been used or the stream has ended, so the last record sent is the last record received.
 A sender therefore holds no credit when it takes a repeat. It sends the rewound records against requests that follow the repeat, which grant at most the tile's free FIFO entries.
@@ -118,11 +118,12 @@ Credits left over at a stream's ``last`` lapse at both ends.
 
 Each of the following sets the sticky ``STATUS.PROTO_ERR`` bit, which a start clears.
 
-* An egress instruction with an op that is not request, skip or finish.
+* An egress instruction with an op that is not request, skip or finish while an operation runs.
 * An egress instruction for a stream ID other than the output stream's while an operation runs.
 * An ingress beat for a stream that is not an active input of the running operation.
 * An ingress record that arrives with no credit left on its stream. The record is dropped.
 
+After ``STATUS.BUSY`` falls, every egress instruction is dropped without an error until the next start, and every ingress beat is dropped and sets ``PROTO_ERR`` (after a core reset, Section 2.1 applies).
 An egress instruction that arrives before the start is dropped without an error, so a downstream partner must not send its first request until the start has been taken (Section 7).
 Request, skip and finish for the output stream are ignored from its ``last`` beat until the next start, even after ``STATUS.BUSY`` falls.
 An ingress beat after its stream's ``last`` is an error and is dropped, unless a repeat has reopened the stream.
@@ -194,7 +195,7 @@ Port                     Dir   Width  Clock  Function
 The register file is an AHB-Lite slave on ``hclk``.
 Every register is 32 bits wide and only word transfers (``hsize`` 010) are accepted.
 A transfer of another size, or to an address outside the table, gets a two-cycle ERROR response and changes nothing.
-Writes to read-only registers are ignored and answered OKAY.
+Writes to read-only registers are ignored and answered OKAY, except during a core reset (Section 2.1).
 Configuration registers live on ``hclk``. Core-side registers live on ``clk`` and are reached through the handshake of Section 6, with wait states.
 The following table lists the registers.
 
@@ -203,17 +204,18 @@ Offset   Name             Access  Side   Fields
 =======  ===============  ======  =====  ===========================================================
 0x000    ``ID``           RO      hclk   31:8 0x534A54, 7:1 0, 0 filter present (final revision)
 0x004    ``CONTROL``      WO      core   0 START: write 1 to start an operation; reads 0
-0x008    ``OPERATION``    RW      hclk   1:0 op (1 merge, 2 partition, 3 join), 3:2 filter (0 off, 1 build, 2 probe)
+0x008    ``OPERATION``    RW      hclk   1:0 op (1 merge, 2 partition, 3 join), 3:2 filter (0 off, 1 build, 2 probe); values not listed are reserved and must not be started
 0x00C    ``OUT_STREAM``   RW      hclk   6:0 output stream ID
-0x010    ``IN_STREAM``    RW      hclk   6:0 partition input or join outer stream ID, 14:8 join inner stream ID
+0x010    ``IN_STREAM``    RW      hclk   6:0 partition input or join outer stream ID, 14:8 join inner stream ID, which must differ from 6:0
 0x014    ``RUN_ENABLE0``  RW      hclk   bit n enables merge stream n, n = 0 to 31
 0x018    ``RUN_ENABLE1``  RW      hclk   bit n enables merge stream 32 + n
 0x020    ``STATUS``       RO      core   0 BUSY, 1 PROTO_ERR, 7:4 filter built flag of lanes 3:0
-0x024    ``RECORDS_IN``   RO      core   records accepted since the last start
+0x024    ``RECORDS_IN``   RO      core   records taken against a credit at the ingress pins since the last start, each rewound record again, also those that the filter, a repeat or a finish discards later
 0x028    ``RECORDS_OUT``  RO      core   records sent since the last start
 0x02C    ``DROP_COUNT``   RO      core   rows dropped by the join filters since the last start; 0 in the base revision
 =======  ===============  ======  =====  ===========================================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
 Configuration registers reset to 0.
 A write to ``CONTROL`` with bit 0 set carries the whole configuration to the core with the start, so a later write to a configuration register affects only the next start.
 A core-side read returns the value that the core held when it took the request.
@@ -238,7 +240,7 @@ No other signal crosses between the clocks.
 Software starts every operation in this order:
 
 #. Write the configuration registers.
-#. Arm the upstream senders of the input streams.
+#. Arm the upstream senders of the input streams. An armed sender sends nothing, not even an empty ``last`` beat, before the tile's first request for its stream.
 #. Write ``CONTROL.START``. The write completes only once the core has taken the start, or ignored it because ``STATUS.BUSY`` was 1.
 #. Read ``STATUS.BUSY`` back as 1. It can read 0 only for an operation whose output has no record, which needs no credit.
 #. Only then let the downstream partner send its first request, which may grant its whole buffer at once.
@@ -262,7 +264,7 @@ The input stream is ``IN_STREAM`` 6:0. At the start the tile requests 32 credits
 Each record's key gives a 16-bit hash ``h``, with ``a = key[31:16] ^ key[15:0]`` and ``h = a ^ (a rotated left by 5) ^ (a rotated left by 11)``.
 Bits 1:0 of ``h`` select the lane, bits 7:2 the bucket and bits 15:8 the filter index.
 Every record goes out exactly once, on ``egr_chan`` = {lane, bucket}. Within one channel the records keep their input order. The order between channels is free.
-A beat holds records of one channel only. Full segments go out as four full beats, and a two-record beat waits until two output credits are available. After the input's ``last``, each partial segment goes out, then one beat with ``last`` and ``keep`` 00 closes the output stream.
+A beat holds records of one channel only. Full segments go out as four full beats, and a two-record beat waits until two output credits are available. The downstream partner must therefore be able to hold two records. After the input's ``last``, each partial segment goes out, then one beat with ``last`` and ``keep`` 00 closes the output stream.
 
 7.3 Join filter (final revision)
 --------------------------------
@@ -277,7 +279,7 @@ In the base revision the filter mode is ignored, nothing is dropped and ``DROP_C
 
 The outer stream is ``IN_STREAM`` 6:0 and the inner stream ``IN_STREAM`` 14:8. Both must arrive in ascending key order.
 At the start the tile requests 16 credits for each, and grants further credits as its input FIFOs drain.
-For every outer record, in outer order, and every inner record of equal key, in inner order, the tile sends one joined record with the outer row ID in bits 63:32 and the inner row ID in bits 31:0.
+For every outer record, in outer order, and every inner record of equal key, in inner order, the tile sends one joined record per beat (``keep`` 01, ``egr_chan`` 0) with the outer row ID in bits 63:32 and the inner row ID in bits 31:0.
 Inner records of the current key are kept in the 512-record window, so a run of equal outer keys replays them from the window.
 When a key has more than 512 inner records, the tile rewinds the inner stream by repeat for each further outer record of that key, splitting a rewind of more than 65,535 records into several repeats.
 The window then replays its 512 records for the outer record, and the repeat rewinds the stream only past the window. The rewind count is the key's records that did not fit the window plus the records waiting in the inner FIFO, which is emptied.
@@ -289,6 +291,7 @@ The output ends with one beat with ``last`` and ``keep`` 00 once both streams ha
 -----------------
 
 A finish for the output stream stops the output. The tile sends the ``last`` beat, finishes every input stream that has not ended, discards every record that still arrives, and ends the operation when every input has sent its ``last`` beat.
+The ``last`` beat follows every finish within 4 cycles, after at most two more beats.
 
 8. Lane ports
 =============

@@ -141,7 +141,7 @@ With evenly spread keys a lane receives 0.5 records per cycle, so each bank is w
 The flush engine sends a bucket's full segments in chain order as two-record beats.
 At the end of the input every partial segment is flushed, and one beat with ``last`` follows.
 
-A lane never runs out of segments. At most 64 segments are open, one per bucket, and the flush engine drains the full ones while the input stalls.
+A lane never runs out of segments. Every bucket always owns one open segment, so the other 64 segments hold the full segments that wait for the output, and the flush engine drains them while the input stalls.
 
 6. Join
 =======
