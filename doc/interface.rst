@@ -94,15 +94,15 @@ A beat with ``last`` and ``keep`` 00 needs no credit.
 Instructions flow against the data, one per cycle at most.
 The following table gives the codes and what the tile does with each.
 
-====  ========  ==========================================  ==========================================
-op    Name      Tile sends on ``ing_ins``                   Tile receives on ``egr_ins``
-====  ========  ==========================================  ==========================================
-010   request   credits for its input streams               ``param`` credits for its output stream
-011   skip      never                                       drop the next ``param`` output records
-101   repeat    join inner stream, rewind ``param`` records  protocol error, ignored
-110   restart   never                                       protocol error, ignored
-111   finish    an input stream that is no longer needed    stop output, end inputs, drain
-====  ========  ==========================================  ==========================================
+====  ========  ============================================  ==========================================
+op    Name      Tile sends on ``ing_ins``                     Tile receives on ``egr_ins``
+====  ========  ============================================  ==========================================
+010   request   credits for its input streams                 ``param`` credits for its output stream
+011   skip      never                                         drop the next ``param`` output records
+101   repeat    join inner stream, rewind ``param`` records   protocol error, ignored
+110   restart   never                                         protocol error, ignored
+111   finish    an input stream that is no longer needed      stop output, end inputs, drain
+====  ========  ============================================  ==========================================
 
 A skip drops records without using credits, and successive skips add. A skip reaches the records that leave from the fourth cycle after the one in which it is on ``egr_ins``.
 A repeat moves the sender's read position back by ``param`` records from the last record that it sent, and successive repeats add.
