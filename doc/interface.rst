@@ -105,6 +105,7 @@ op    Name      Tile sends on ``ing_ins``                     Tile receives on `
 ====  ========  ============================================  ==========================================
 
 A skip drops records without using credits, and successive skips add. A skip reaches the records that leave from the fourth cycle after the one in which it is on ``egr_ins``.
+The tile holds up to 4,294,967,295 unused output credits and as many records still to skip, the range of its record counters, so a partner must not grant or skip more than that ahead of the output.
 A repeat moves the sender's read position back by ``param`` records from the last record that it sent, and successive repeats add.
 The tile sends a repeat only when every credit that it granted on that stream has been used or the stream has ended, so the last record sent is the last record received.
 A sender therefore holds no credit when it takes a repeat. It sends the rewound records against requests that follow the repeat, which grant at most the tile's free FIFO entries.
