@@ -52,7 +52,8 @@ The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_
 The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
 
 The views of both revisions were written on the layouts of run release_2 by ``make handoff-revision`` for each revision (the two halves of ``make handoff``), in 4 min for the base revision and 4 min for the final one.
-Both revisions of both levels are signed off (Section 8).
+Both revisions of both levels are signed off in those layouts (Section 8), which are release 1.0's.
+Release 1.0's tile holds the egress's output credits and skips in 20-bit counters, so a downstream partner must not grant more than 1,048,575 credits or skip more than 1,048,575 records ahead of its output; the current RTL holds 32 bits (interface, Section 3.2), and its tiles are not yet laid out and signed off.
 
 2. Ports
 ========
@@ -316,7 +317,7 @@ four-state reset         814 cycles, 0 unknown        814 cycles, 0 unknown     
                                                                                    unknown                       unknown
 =======================  ===========================  ===========================  ============================  ============================
 
-Nothing is open: ``signoff/pending`` is empty. The final tile's release sign-off in run release_2 failed on one recorded figure (its power, recorded without the lanes' share by an earlier run) and passed when run again on the same GDS once that figure was corrected.
+Nothing is open for release 1.0's layouts: ``signoff/pending`` is empty. The tiles of the current RTL, with the 32-bit egress counters, are not yet laid out and signed off (Section 1). The final tile's release sign-off in run release_2 failed on one recorded figure (its power, recorded without the lanes' share by an earlier run) and passed when run again on the same GDS once that figure was corrected.
 The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (the kit has no antenna rules).
 The tile's sign-off times the lanes through their Liberty views, which read hold out of a lane about 17 ps more optimistically than flat timing through the lanes' netlists and SPEF (DR-25); the tile's ECO round allows for it, and flat timing passes at both corners.
 The join filter's drop path has +20.6 ps of setup at the slow corner on the routed final lane, and +99.5 ps into the bank arbiter's write-request registers (``make filter-path``).

@@ -446,6 +446,7 @@ Nothing was added to reach a size or left out to stay under one.
 ====================
 
 The following table gives the figures of both revisions from run release_2, the run record of which names each step. Slacks are setup / hold in ps at each corner.
+The tiles of run release_2 have the egress's former 20-bit credit and skip counters; the lane figures stand for the current RTL, and the tile figures of the current RTL follow from run release_3 once it has signed the tiles off.
 
 .. csv-table::
    :header: "Figure", "Limit", "Base revision", "Final revision", "Source"

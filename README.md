@@ -11,27 +11,32 @@ The base revision and the final revision, which adds a 256-bit join filter per l
 
 ## Status
 
-Both revisions of both levels are signed off: `signoff run --release` gives SIGNOFF PASS for `sjt_lane` and `sjt_tile` in the base and the final revision, every project script passes, and `signoff/pending` is empty.
-Release 1.0 is the commit tagged `v1.0`, which holds this README.
+The RTL of this commit is not yet signed off as laid out.
+Since release 1.0 the top level's egress holds the output credits and skips that the downstream partner sends in 32-bit counters, the range of the record counters (commit cc0ab41, interface Section 3.2).
+In release 1.0 they were 20 bits wide and saturated, so a partner that granted more than 1,048,575 credits, or skipped more than 1,048,575 records, ahead of the output lost the excess: the output hung, or too few records were dropped.
+The bench's long runs `egress_credits` and `egress_skips` (`make egress-counts`, a CI step) fail on release 1.0's egress and pass on this one, in both revisions.
+The lane is unchanged.
 
-Run release_2 (`make signoff NUM_CORES=7` on commit e69f63f, in a fresh clone with an empty build folder; record in `runs/release_2.rst`) rebuilt all four layouts and ran every check in 3 h 47 min without a stop or a step started by hand.
-Its verdict was 20 of 21 steps: the final tile's sign-off passed 30 checks and failed `record` alone, because `runs/signoff.csv` held 24.868 mW for that tile's power, written by an earlier `--record` run that did not find the lane's run and so left the four lanes' power out.
-Commit 2d869dc corrects that one figure to the 200.467 mW that the run measured (`signoff run --only power --record`), and changes nothing else; the final tile's sign-off step was then run again by hand, with the graph's command, on the same GDS.
-The tagged commit differs from commit e69f63f only in that figure, the run records and the documents (`git diff e69f63f v1.0` touches `runs/`, `doc/` and this README), so its build inputs are those that run release_2 built from; but no single `make signoff` run of the tagged commit has passed all 21 steps, and such a run is the one thing left open for the release.
+Both revisions of `sjt_tile` are therefore to be laid out and signed off again, with the project's scripts and the DEF comparison.
+Run release_3 (`make signoff NUM_CORES=7` on commit cc0ab41, in a fresh clone with an empty build folder; `runs/release_3.rst`) was started for this and had reached the lanes' detailed routes when this README was written.
+On this machine its stages take 2.4 to 2.9 times as long as in run release_2 (the base lane's first detailed-route pass 29 min, against about 12 min), so the whole run needs about 10 h, more than a working session; it goes on from its stamped stages in the next one.
+Until it passes, no layout of this RTL is signed off.
 
-| Level | Revision | Sign-off at the release bars (run release_2) | Project scripts (run release_2) |
+Release 1.0 (commit 69390ff, tag `v1.0`, 20-bit egress) is the last signed-off layout.
+Run release_2 (`make signoff NUM_CORES=7` on commit e69f63f, in a fresh clone with an empty build folder; record in `runs/release_2.rst`) rebuilt its four layouts and ran every check in 3 h 47 min, with a verdict of 20 of 21 steps: the final tile's sign-off failed `record` alone, on a recorded power figure that an earlier `--record` run had written without the lanes' share; commit 2d869dc corrected that figure and the step, run again by hand on the same GDS, passed.
+
+| Level | Revision | Sign-off at the release bars (release 1.0, run release_2) | Project scripts (run release_2) |
 |---|---|---|---|
 | `sjt_lane` | base | SIGNOFF PASS, 29 checks | scan shift, four-state and DEF comparison pass |
 | `sjt_lane` | final | SIGNOFF PASS, 30 checks (frozen ports, pins, pin order and outline among them) | scan shift, four-state, DEF comparison and filter path pass |
 | `sjt_tile` | base | SIGNOFF PASS, 30 checks, without a swap round | flat timing and every target, scan shift, four-state and DEF comparison pass |
 | `sjt_tile` | final | SIGNOFF PASS, 31 checks (frozen ports, pins, pin order and outline among them), in the step run again after the record fix; the run's own step failed `record` only | flat timing and every target, scan shift, four-state and DEF comparison pass |
 
-The two items that run release_1 left open are closed by changes to the tile's ECO round (run tile_eco_1, DR-25): the base revision's flat hold, -7.6 ps there, is +12.4 ps, since the round now derates the lanes' Liberty arcs for hold as flat timing sees them; the final tile's setup, -18.0 ps there, is +4.5 ps, since the round now repairs setup by sizing and buffering and swaps again after its route.
-
 ## Targets
 
 The following table gives the specification's targets, as the requirements give them, for both revisions.
-Every figure is from run release_2 (`make signoff` on commit e69f63f, `runs/release_2.rst`); slacks are setup / hold in ps at each corner.
+Every figure is from run release_2 (`make signoff` on commit e69f63f, `runs/release_2.rst`), that is from release 1.0, whose top has the 20-bit egress; slacks are setup / hold in ps at each corner.
+The lane figures stand for this commit too, since the lane's RTL and flow are unchanged; the tile figures of this commit's RTL are open until run release_3 has signed its tiles off.
 The tile's sign-off times the lanes through their Liberty views, flat timing through their netlists and SPEF.
 
 | Target | Limit | Base revision | Final revision | Source | State |
@@ -63,25 +68,26 @@ The tile's sign-off times the lanes through their Liberty views, flat timing thr
 | Scan shift, every chain | 0 bits wrong | lane 8 chains, tile 38 chains (42,730 flops) | lane 8 chains, tile 38 chains (43,830 flops) | flow/scan_shift.py | met |
 | Four-state reset | 0 unknown | lane 814 cycles, tile 899 clk and 327 hclk cycles, routed netlists | same | flow/xcheck.py | met |
 | Sign-off at the release bars | SIGNOFF PASS | lane PASS (29), tile PASS (30) | lane PASS (30), tile PASS (31), after the record fix | signoff run --release | met |
-| Turnaround | both revisions rebuilt and signed off within a working session | 3 h 47 min for all four layouts, every sign-off run and script, at seven threads a step, two steps at a time | | `make signoff`, run release_2 | met |
-| CI | about 20 minutes | 8 min 20 s | | `.ci/run`, CI trial of commit e69f63f beside the release run | met |
+| Turnaround | both revisions rebuilt and signed off within a working session | 3 h 47 min for all four layouts, every sign-off run and script, at seven threads a step, two steps at a time (run release_2); about 10 h on this session's machine, whose stages take 2.4 to 2.9 times as long (run release_3) | | `make signoff` | met on run release_2's machine, not on this one |
+| CI | about 20 minutes | 20 min 55 s, twelve steps, beside run release_3 at the lowest priority (not timed alone) | | `.ci/run`, CI trial of commit fdfb546 | met |
 
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
-Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, the hand-off views of both revisions and levels (`make handoff-revision` for each revision on run release_2), RTL freeze, and `make signoff` run whole from an empty build folder.
-Open: a `make signoff` run of the tagged commit itself with all 21 steps passing (above).
-Further weaknesses: the ECO round's detailed route walks the whole block in every pass (about 10 min a pass at the lane for 156 changed nets), which costs 32 min on the final lane and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read; a DRT-1231 pin without access point costs the base tile's ECO round a second attempt (11 min in run release_2); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
+Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, the hand-off views of both revisions and levels (`make handoff-revision` for each revision on run release_2), RTL freeze, and `make signoff` run whole from an empty build folder.
+Open: both revisions of `sjt_tile` laid out and signed off for this commit's RTL, with the project's scripts and the DEF comparison (run release_3, above); for release 1.0, no single `make signoff` run of the tagged commit itself passed all 21 steps (run release_2's verdict was 20 of 21).
+Further weaknesses: on this session's machine `make signoff` needs about 10 h, more than a working session (run release_3); the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass (about 10 min a pass at the lane for 156 changed nets), which costs 32 min on the final lane and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read; a DRT-1231 pin without access point costs the base tile's ECO round a second attempt (11 min in run release_2); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
 
 Turnaround (run release_2, seven threads a step, two steps at a time): both lanes' synthesis 2 min, their trees 7 min, the base lane's GDS after 1 h 8 min and the final lane's after 1 h 49 min (its ECO round 34 min of it), the base tile 43 min to its detailed route and 44 min for its ECO round (two attempts), the final tile 50 min and 28 min, a lane's release sign-off 9 min and a tile's 28 min, and the project's scripts of each revision 7 to 11 min beside the other revision's work. The final lane, the final tile and its sign-off are the longest chain: 3 h 47 min from an empty build folder to the last script.
+Run release_3, on this session's machine, took 329 s for both lanes' synthesis (129 s in run release_2), 1,124 s and 1,254 s for the lanes' trees (386 s and 436 s, with a CI trial beside it at the lowest priority) and 29 min for the base lane's first detailed-route pass (about 12 min), with the same results: the base lane's global route (442,608 um) and its router's markers after the first pass (17,752) equal run release_1's.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
-It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state reset checks, the release run's own scripts against good and bad inputs (`tests/steps/run.py`), the lane's flow through global placement with its floorplan check, and `signoff run --early` on both levels: eleven steps.
+It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state reset checks, the release run's own scripts against good and bad inputs (`tests/steps/run.py`), the bench's long egress runs in both revisions (`tests/egress_counts/run.py`), the lane's flow through global placement with its floorplan check, and `signoff run --early` on both levels: twelve steps.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 9 minutes (CI trial of commit e69f63f, beside a release run, at low priority) |
+| `make ci` | the checks above, about 21 minutes (CI trial of commit fdfb546, beside a release run, at low priority) |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
 | `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
@@ -96,6 +102,7 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make xcheck`, `make xcheck-netlist`, `make scan-check` | four-state reset check on the RTL and on the routed netlists, and scan shift simulation (`-base` and `-final` targets for one revision) |
 | `make mutant-proof` | proof that the surviving lane-input mutant is equivalent at the tile |
+| `make egress-counts` | the bench's long egress runs `egress_credits` and `egress_skips` (more than 2^20 credits granted and records skipped) in both revisions, built with Verilator, about 2 minutes |
 
 Builds go to `build/`. The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, Rumur for `make model`, and SymbiYosys with Yices for `make mutant-proof`.
 
