@@ -66,8 +66,56 @@ set top_root [$block findNet $::sjt_top_tap]
 # after the lanes' registers, past any balance. Each buffer of the top's
 # two trees goes to the centroid of its loads, deepest level first, so
 # that every level follows the ones below it; its dummy loads go with it.
-# A centroid on a macro moves to the south edge of its halo. Leaves stay
-# where the tree builder's clustering put them.
+# A centroid on a macro or its halo moves to the nearest edge of the halo
+# that lies in the core and off every other halo. (Moved always south, a
+# buffer over the south lanes' halo stood 2 um below the die, 115 um from
+# its leaves, and its ten leaf nets came 32 to 69 ps after the lanes'
+# registers, past the balance.) Leaves stay where the tree builder's
+# clustering put them.
+proc sjt_halo_of {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($::env(TILE_HALO) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x * $dbu > [$box xMin] - $halo && $x * $dbu < [$box xMax] + $halo
+            && $y * $dbu > [$box yMin] - $halo && $y * $dbu < [$box yMax] + $halo} {
+            return [list [expr {([$box xMin] - $halo) / double($dbu)}] [expr {([$box yMin] - $halo) / double($dbu)}] \
+                [expr {([$box xMax] + $halo) / double($dbu)}] [expr {([$box yMax] + $halo) / double($dbu)}]]
+        }
+    }
+    return ""
+}
+
+proc sjt_off_macros {x y} {
+    set halo [sjt_halo_of $x $y]
+    if {$halo eq ""} {
+        return [list $x $y]
+    }
+    lassign $halo x_min y_min x_max y_max
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set best ""
+    set best_distance 0.0
+    foreach point [list [list $x_min $y] [list $x_max $y] [list $x $y_min] [list $x $y_max]] {
+        lassign $point px py
+        if {$px * $dbu < [$core xMin] || $px * $dbu > [$core xMax]
+            || $py * $dbu < [$core yMin] || $py * $dbu > [$core yMax]} continue
+        if {[sjt_halo_of $px $py] ne ""} continue
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 1120 [format "no point off the macros near %.1f %.1f for a tree buffer" $x $y]
+    }
+    return $best
+}
+
 proc sjt_centre_tree_buffers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -104,10 +152,7 @@ proc sjt_centre_tree_buffers {} {
         if {!$loads} continue
         set x [expr {$sum_x / $loads / $dbu}]
         set y [expr {$sum_y / $loads / $dbu}]
-        set south [sjt_in_macro $x $y]
-        if {$south ne ""} {
-            set y $south
-        }
+        lassign [sjt_off_macros $x $y] x y
         lassign [$inst getLocation] old_x old_y
         set distance [expr {(abs($old_x - $x * $dbu) + abs($old_y - $y * $dbu)) / $dbu}]
         set farthest [expr {max($farthest, $distance)}]
