@@ -282,7 +282,7 @@ lane ``flt_mode[1:0]``     not read                        filter mode
 lane ``flt_drop[1:0]``     tied to 0                       rows dropped in the cycle (0, 1 or 2), registered
 lane ``sts_built``         tied to 0                       built flag, registered
 lane cells, synthesized    43,429 (run lane_route_6)       45,375 (run lane_gp_6)
-top cells, synthesized     35,352 (run tile_route_4)       35,291 (run tile_synth_final_1)
+top cells, synthesized     35,706 (run release_3)          35,645 (run release_3)
 =========================  ==============================  ==================================================
 
 Software uses the filter only when ``ID`` bit 0 is set, in a partition operation, as follows:

@@ -343,7 +343,7 @@ The lanes stand at (0, 0) R0, (0, 144.816) MX, (194.832, 0) MY and (194.832, 144
 ========
 
 The requirements estimate a lane at about 27,000 cells and the top at about 13,000 cells of its own, so about 121,000 cells are placed in the tile.
-Synthesis gives 61% more for the base lane and 172% more for the top, and the routed tile places 215,498 cells in the base revision and 225,673 in the final one (run release_2).
+Synthesis gives 61% more for the base lane and 175% more for the top (run release_3), and the routed tile of release 1.0 places 215,498 cells in the base revision and 225,673 in the final one (run release_2).
 The counts below are standard cells. The SRAM macros (six in a lane, two at the top) are left out.
 
 14.1 Lane
@@ -387,7 +387,7 @@ Each further way adds a run head and a merge node, about 1,900 cells, so a 16-wa
 --------
 
 The top is synthesized with the lanes as black boxes.
-The following table gives its own cells by unit, for the base revision (run tile_route_4) and the final revision (run tile_synth_final_1, synthesis only).
+The following table gives its own cells by unit, for the base and the final revision, from the tiles' synthesis in run release_3 (``synth_stat.txt``).
 
 =========================  ======  ======  ======  ==================================================================
 Unit                       Base    Final   Flops   Cause of the excess
@@ -396,13 +396,13 @@ ingress router             10,204  10,204  3,108   FIFO depth: 32 records of 66 
                                                    two records a cycle, and every beat is registered twice
 final merge                8,337   8,337   2,932   buffering: a six-entry skid FIFO per lane (DR-1) that holds merge
                                                    records and partition beats (6,100 cells), and three nodes
-merge join                 7,674   7,674   2,681   FIFO depth: two input FIFOs of 16 records (5,984 cells)
+merge join                 7,676   7,676   2,681   FIFO depth: two input FIFOs of 16 records (5,984 cells)
 credit manager             3,553   3,553   563     freed and pending counts of 50 streams
-egress                     2,819   2,819   541     credit and skip counters, the arbiter and the 128-bit beat register
+egress                     3,171   3,171   565     32-bit credit and skip counters, the arbiter and the 128-bit beat register
 register file              2,048   1,987   362     AHB-Lite slave and the crossing registers of the handshake
 counters                   689     689     115     three 32-bit saturating counters
 reset and top              28      28      5
-**total**                  35,352  35,291  10,307
+**total**                  35,706  35,645  10,331
 estimate                   13,000  13,000
 =========================  ======  ======  ======  ==================================================================
 
@@ -439,7 +439,7 @@ The tile columns count four lanes and the top.
 Buffers added after synthesis make 26,997 of the base tile's 215,498 placed cells (13%) and 30,097 of the final tile's 225,673 (13%).
 Without them the base tile would place 188,501 cells, still 56% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
 
-The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,400 at the top, and about 215,500 placed in the base tile (225,700 in the final one).
+The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,700 at the top, and about 215,500 placed in the base tile (225,700 in the final one).
 Nothing was added to reach a size or left out to stay under one.
 
 15. Measured figures

@@ -81,3 +81,7 @@ release_2_lane,sjt_lane,base,GDS and release sign-off (SIGNOFF PASS: 29 passed; 
 release_2_lane_final,sjt_lane,final,GDS and release sign-off (SIGNOFF PASS: 30 passed; DEF identical to release_1),45375,7.8,0,3.0,0,0,7316,release_2.rst
 release_2_tile,sjt_tile,base,GDS and release sign-off (SIGNOFF PASS: 30 passed; no swap round); every project script passes,35348,5.0,0,7.0,0,0,6767,release_2.rst
 release_2_tile_final,sjt_tile,final,GDS; release sign-off failed record alone (recorded power without the lanes); after the record fix SIGNOFF PASS on the same GDS; every project script passes,35287,4.5,0,3.5,0,0,6816,release_2.rst
+release_3_lane,sjt_lane,base,GDS and release sign-off on the 32-bit egress's commit (SIGNOFF PASS: 29 passed; figures of release_2),43429,8.2,0,6.4,0,0,6951,release_3.rst
+release_3_lane_final,sjt_lane,final,GDS and release sign-off started by hand with the graph's command (SIGNOFF PASS: 30 passed; figures of release_2),45375,7.8,0,3.0,0,0,7316,release_3.rst
+release_3_tile,sjt_tile,base,tree step stopped (FLW-1116: tree buffer below the die); after the tree fix: tree and global route (no overflow); detailed route ended by the session's stop,35706,,,,0,,,release_3.rst
+release_3_tile_final,sjt_tile,final,tree and global route on the tree fix (no overflow); detailed route ended by the session's stop,35645,,,,0,,,release_3.rst

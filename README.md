@@ -18,9 +18,13 @@ The bench's long runs `egress_credits` and `egress_skips` (`make egress-counts`,
 The lane is unchanged.
 
 Both revisions of `sjt_tile` are therefore to be laid out and signed off again, with the project's scripts and the DEF comparison.
-Run release_3 (`make signoff NUM_CORES=7` on commit cc0ab41, in a fresh clone with an empty build folder; `runs/release_3.rst`) was started for this and had reached the lanes' detailed routes when this README was written.
-On this machine its stages take 2.4 to 2.9 times as long as in run release_2 (the base lane's first detailed-route pass 29 min, against about 12 min), so the whole run needs about 10 h, more than a working session; it goes on from its stamped stages in the next one.
-Until it passes, no layout of this RTL is signed off.
+Run release_3 (`make signoff NUM_CORES=7` on commit cc0ab41, in a fresh clone with an empty build folder; `runs/release_3.rst`) was started for this.
+Both lanes are signed off for this commit: SIGNOFF PASS with 29 checks (base) and 30 checks (final, with frozen ports, pins, pin order and outline), the final lane's run started by hand with the graph's command; their layouts and figures repeat release 1.0's.
+Its base tile stopped in the clock-tree step: the step moved a tree buffer whose loads' centroid lay on a lane's halo to the south edge of that halo, which this placement put 2 um below the die, and the buffer's ten leaf nets then came up to 69 ps after the lanes' registers.
+Commit eef7a45 moves such a buffer to the nearest halo edge in the core; on the same placed tile the step then balances as in release 1.0 (top register nets at 445.7 to 483.3 ps against the lanes' 469.8 ps).
+When this README was written, both tiles had been built on eef7a45 through their clock trees (balanced, stamped) and global routes (no overflow) and were in detailed routing, which the session's stop ends. The lanes and the tiles' stages through the tree are kept by the build folder's stamps; the tiles' routes, ECO rounds and sign-off runs, and the project's scripts of both revisions, are still to run.
+On this machine the run's stages take 2.4 to 2.9 times as long as in run release_2 (the base lane's first detailed-route pass 29 min, against about 12 min), so the whole graph needs about 10 h, more than a working session.
+No tile of this RTL is signed off yet.
 
 Release 1.0 (commit 69390ff, tag `v1.0`, 20-bit egress) is the last signed-off layout.
 Run release_2 (`make signoff NUM_CORES=7` on commit e69f63f, in a fresh clone with an empty build folder; record in `runs/release_2.rst`) rebuilt its four layouts and ran every check in 3 h 47 min, with a verdict of 20 of 21 steps: the final tile's sign-off failed `record` alone, on a recorded power figure that an earlier `--record` run had written without the lanes' share; commit 2d869dc corrected that figure and the step, run again by hand on the same GDS, passed.
@@ -73,9 +77,9 @@ The tile's sign-off times the lanes through their Liberty views, flat timing thr
 
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
-Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, the hand-off views of both revisions and levels (`make handoff-revision` for each revision on run release_2), RTL freeze, and `make signoff` run whole from an empty build folder.
+Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), the tile's tree buffers kept off the macros' halos inside the core (commit eef7a45), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, the hand-off views of both revisions and levels (`make handoff-revision` for each revision on run release_2), RTL freeze, and `make signoff` run whole from an empty build folder.
 Open: both revisions of `sjt_tile` laid out and signed off for this commit's RTL, with the project's scripts and the DEF comparison (run release_3, above); for release 1.0, no single `make signoff` run of the tagged commit itself passed all 21 steps (run release_2's verdict was 20 of 21).
-Further weaknesses: on this session's machine `make signoff` needs about 10 h, more than a working session (run release_3); the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass (about 10 min a pass at the lane for 156 changed nets), which costs 32 min on the final lane and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read; a DRT-1231 pin without access point costs the base tile's ECO round a second attempt (11 min in run release_2); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
+Further weaknesses: on this session's machine `make signoff` needs about 10 h, more than a working session (run release_3), and a `make signoff` started again routes the tiles and runs their ECO rounds anew, since those steps use ORFS's `do-` targets and only the stages through the tree are stamped; the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass (about 10 min a pass at the lane for 156 changed nets), which costs 32 min on the final lane and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read; a DRT-1231 pin without access point costs the base tile's ECO round a second attempt (11 min in run release_2); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
 
 Turnaround (run release_2, seven threads a step, two steps at a time): both lanes' synthesis 2 min, their trees 7 min, the base lane's GDS after 1 h 8 min and the final lane's after 1 h 49 min (its ECO round 34 min of it), the base tile 43 min to its detailed route and 44 min for its ECO round (two attempts), the final tile 50 min and 28 min, a lane's release sign-off 9 min and a tile's 28 min, and the project's scripts of each revision 7 to 11 min beside the other revision's work. The final lane, the final tile and its sign-off are the longest chain: 3 h 47 min from an empty build folder to the last script.
 Run release_3, on this session's machine, took 329 s for both lanes' synthesis (129 s in run release_2), 1,124 s and 1,254 s for the lanes' trees (386 s and 436 s, with a CI trial beside it at the lowest priority) and 29 min for the base lane's first detailed-route pass (about 12 min), with the same results: the base lane's global route (442,608 um) and its router's markers after the first pass (17,752) equal run release_1's.
