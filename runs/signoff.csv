@@ -65,7 +65,7 @@ sjt_tile,bench_steady_to_ns,19415.8
 sjt_tile,cell_area_um2,6787.72
 sjt_tile,core_area_um2,92477.3
 sjt_tile,die_area_um2,92599.4
-sjt_tile,excepted_endpoints,22898
+sjt_tile,excepted_endpoints,22944
 sjt_tile,exceptions,9
 sjt_tile,hold_slack_ns,0.00964
 sjt_tile,max_delays_ns,10.909
