@@ -91,7 +91,7 @@ sjt_tile_final,bench_steady_to_ns,19415.8
 sjt_tile_final,cell_area_um2,6815.79
 sjt_tile_final,core_area_um2,92477.3
 sjt_tile_final,die_area_um2,92599.4
-sjt_tile_final,excepted_endpoints,22902
+sjt_tile_final,excepted_endpoints,22948
 sjt_tile_final,exceptions,9
 sjt_tile_final,hold_slack_ns,0.003451
 sjt_tile_final,max_delays_ns,10.909
