@@ -100,4 +100,4 @@ sjt_tile_final,power_mw,200.467
 sjt_tile_final,setup_slack_ns,0.004463
 sjt_tile_final,synth_cells,35287
 sjt_tile_final,timed_endpoints,55987
-sjt_tile_final,wire_length_um,472909
+sjt_tile_final,wire_length_um,461054
