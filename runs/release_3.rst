@@ -184,3 +184,12 @@ final lane's route alone. The base lane's global route (442,608 um) and
 its router's markers after the first and second passes (17,752 and 2,899)
 equal run release_1's, and the final lane's (18,427 and 3,111) too, so the
 lanes are being built as before.
+
+6. End of the run
+=================
+
+The run ended with the session that started it, with both tiles in
+detailed routing. The next session's machine came without the build
+folder, so nothing of the run could be resumed; run release_4
+(``runs/release_4.rst``) built all four layouts again from an empty build
+folder on commit 761ed0c, which holds this run's RTL and the tree fix.

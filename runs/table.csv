@@ -85,3 +85,7 @@ release_3_lane,sjt_lane,base,GDS and release sign-off on the 32-bit egress's com
 release_3_lane_final,sjt_lane,final,GDS and release sign-off started by hand with the graph's command (SIGNOFF PASS: 30 passed; figures of release_2),45375,7.8,0,3.0,0,0,7316,release_3.rst
 release_3_tile,sjt_tile,base,tree step stopped (FLW-1116: tree buffer below the die); after the tree fix: tree and global route (no overflow); detailed route ended by the session's stop,35706,,,,0,,,release_3.rst
 release_3_tile_final,sjt_tile,final,tree and global route on the tree fix (no overflow); detailed route ended by the session's stop,35645,,,,0,,,release_3.rst
+release_4_lane,sjt_lane,base,GDS and release sign-off on commit 761ed0c (SIGNOFF PASS: 29 passed; figures of release_2),43429,8.2,0,6.4,0,0,6951,release_4.rst
+release_4_lane_final,sjt_lane,final,GDS and release sign-off (SIGNOFF PASS: 30 passed; figures of release_2),45375,7.8,0,3.0,0,0,7316,release_4.rst
+release_4_tile,sjt_tile,base,GDS; release sign-off failed record alone (excepted endpoints); after the record update SIGNOFF PASS on the same GDS; every project script passes,35700,5.6,0,9.3,0,0,6832,release_4.rst
+release_4_tile_final,sjt_tile,final,GDS; release sign-off failed record alone (wire length); after the record updates SIGNOFF PASS on the same GDS; every project script passes,35639,5.3,0,5.6,0,0,6819,release_4.rst
