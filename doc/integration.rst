@@ -17,12 +17,12 @@ The following table gives the two levels.
 ============  ===================  =====  =============  ===========  ==================
 Level         Die (um)             Pins   Signal layers  Supply pins  Last routed layout
 ============  ===================  =====  =============  ===========  ==================
-``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           release_2, both
-``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           release_2, both
+``sjt_tile``  333.504 x 277.656    507    M1 to M7       M9           release_4, both
+``sjt_lane``  138.672 x 132.840    394    M1 to M6       M6           release_4, both
 ============  ===================  =====  =============  ===========  ==================
 
 M8 and M9 carry power only. The pins of both revisions come from the committed lists ``flow/sjt_tile/frozen_pins.tcl`` (run tile_route_4) and ``flow/sjt_lane/frozen_pins.tcl`` (run lane_route_7).
-Both revisions of both levels were routed in run release_2, and the DEF comparison holds their die areas, pins and macros identical.
+Both revisions of both levels were routed in run release_4, and the DEF comparison holds their die areas, pins and macros identical.
 
 ``make handoff`` empties ``build/handoff`` and writes the views of the base and then the final revision into ``build/handoff/REVISION/LEVEL``, from each level's routed database (``6_final``) in its build folder.
 The tile's Liberty views read the lane's hand-off views, so that the two levels agree.
@@ -51,9 +51,10 @@ The functional constraints of each level are its ``func.sdc`` followed by ``func
 The Liberty views of both levels are written from ``func.sdc`` alone, so ``scan_en`` is free in them and its arcs are in the views.
 The manifest also names the checkout and whether the level's layout stamp matches that checkout's sources.
 
-The views of both revisions were written on the layouts of run release_2 by ``make handoff-revision`` for each revision (the two halves of ``make handoff``), in 4 min for the base revision and 4 min for the final one.
-Both revisions of both levels are signed off in those layouts (Section 8), which are release 1.0's.
-Release 1.0's tile holds the egress's output credits and skips in 20-bit counters, so a downstream partner must not grant more than 1,048,575 credits or skip more than 1,048,575 records ahead of its output; the current RTL holds 32 bits (interface, Section 3.2), and its tiles are not yet laid out and signed off.
+The views of both revisions were written on the layouts of run release_4 by ``make handoff-revision`` for each revision (the two halves of ``make handoff``).
+Both revisions of both levels are signed off in those layouts (Section 8).
+The tile's Liberty views have a known fault: they are written from the tile's flat database, whose names hold the hierarchy's slashes, with the SPEF's hierarchical names, so 33,074 of the tile's drivers get no parasitics and 5,645 only some (base revision, fast corner, ``report_parasitic_annotation``), and their delays read short. Until this is mended, time the tile at the chip level from its netlist and SPEF (``sjt_tile.v``, ``sjt_tile.spef``), which the project's flat timing (``flow/targets/flat_timing.py``) reads with no name missing, rather than from ``sjt_tile_CORNER.lib``. The lane's views are annotated in full.
+Release 1.0's tile (tag ``v1.0``) holds the egress's output credits and skips in 20-bit counters, so a downstream partner must not grant it more than 1,048,575 credits or skip more than 1,048,575 records ahead of its output; the current tile holds 32 bits (interface, Section 3.2).
 
 2. Ports
 ========
@@ -136,18 +137,18 @@ Clock      Func period      Shift period  Domain
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation and 10% on the SRAM macros.
 
 Neighbouring tiles and the stream fabric balance to the insertion delay of ``clk`` below.
-It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tiles and lanes of run release_2, flat from the ``clk`` pin to every register and SRAM clock pin.
+It was measured by ``make targets`` (``flow/targets/clock_insertion.py``) on the tiles and lanes of run release_4, flat from the ``clk`` pin to every register and SRAM clock pin.
 The following table gives the figures.
 
 =======================  ======  =========  =========  ======================
 Figure                   Limit   SS         FF         Final revision
 =======================  ======  =========  =========  ======================
-insertion delay, latest  590 ps  486.2 ps   327.6 ps   496.7 ps SS, 336.9 ps FF
-skew                     100 ps  78.2 ps    57.3 ps    68.3 ps SS, 58.4 ps FF
+insertion delay, latest  590 ps  488.0 ps   329.9 ps   487.0 ps SS, 325.3 ps FF
+skew                     100 ps  76.4 ps    61.1 ps    76.4 ps SS, 60.1 ps FF
 =======================  ======  =========  =========  ======================
 
 The figures are late arrivals with the 5% derate, so they read up to 5% high. They rest on typical-only SRAM views and are estimates.
-The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 302.7 ps in the routed base lane's view of run release_2 (299.5 ps final), the same as in run release_1, whose lanes run release_2 repeated.
+The insertion limit is shared as 180 ps for the top's trunk, 360 ps for the lane's own tree and 50 ps in reserve. The lane's tree reads 302.7 ps in the routed base lane's view of run release_4 (299.5 ps final), the same as in runs release_1 and release_2, whose lanes run release_4 repeated.
 The tree of run tile_route_8 was balanced to those tree-stage views, about 10 ps late against the routed lane, which costs flat hold from the lanes into the top (DR-23); a tile whose tree is balanced to the routed lane's views (run tile_route_7 on the lane of run lane_route_8) gave 488.5 ps and 79.4 ps at SS.
 The insertion delay of ``hclk`` is not measured, because the script leaves its register clock pins out.
 
@@ -165,7 +166,7 @@ read data                           clk to hclk     held while the synchronized 
 ==================================  ==============  ==============================================
 
 Each direction is bounded to one ``clk`` period (10 ns in shift) with clock latency ignored, and has no hold check.
-Sign-off's crossing check passes on both routed tiles of run release_2.
+Sign-off's crossing check passes on both routed tiles of run release_4.
 
 4. Supplies
 ===========
@@ -183,16 +184,16 @@ The following table gives each level's share and what was measured.
 ================================  =====  ================  ================  ==============
 Level                             Share  VDD               VSS               Run
 ================================  =====  ================  ================  ==============
-lane, own grid                    0.5%   0.351%            0.378%            release_2
-top, bumps to lane pins           2.5%   1.350%            1.647%            release_2
+lane, own grid                    0.5%   0.351%            0.378%            release_4
+top, bumps to lane pins           2.5%   1.349%            1.647%            release_4
 both levels added                 3%     1.70%             2.03%             the two above
-final revision, both levels       same   1.73%             2.06%             release_2
+final revision, both levels       same   1.73%             2.06%             release_4
 ================================  =====  ================  ================  ==============
 
 The grid above is the one that the current scripts build (specification, Section 10), with every M2 rail fed from the straps at most a strap pitch and a little apart (DR-22).
 The top's worst nodes are lane nodes (``u_lane0`` on VDD, ``u_lane3`` on VSS).
 
-Sign-off gives 195.2 mW for the base tile with its lanes and 42.7 mW for one base lane, 200.5 mW and 43.9 mW in the final revision (run release_2), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
+Sign-off gives 195.3 mW for the base tile with its lanes and 42.7 mW for one base lane, 200.1 mW and 43.9 mW in the final revision (run release_4), with each 256x64 SRAM taken at 1.2 mW and each 128x64 at 0.9 mW.
 
 5. Scan
 =======
@@ -210,7 +211,7 @@ Chains          Level      Clock  Ports                            Flops a chain
                                   ``scan_out[13+8n:6+8n]``
 ==============  =========  =====  ===============================  ===============  ============
 
-Inside a lane the chains are on its own ``scan_in[7:0]`` and ``scan_out[7:0]``, and the tile holds 42,730 scan flops in all.
+Inside a lane the chains are on its own ``scan_in[7:0]`` and ``scan_out[7:0]``, and the tile holds 42,754 scan flops in all (43,854 in the final revision).
 No lock-up latch is inserted, since every chain stays on one clock.
 The flops under one clock gate are stitched one after another, and hold on the hops between gates is repaired with buffers.
 Each chain ends on an ungated flop that reset sets, so every ``scan_out`` is known once both resets have acted.
@@ -282,7 +283,7 @@ lane ``flt_mode[1:0]``     not read                        filter mode
 lane ``flt_drop[1:0]``     tied to 0                       rows dropped in the cycle (0, 1 or 2), registered
 lane ``sts_built``         tied to 0                       built flag, registered
 lane cells, synthesized    43,429 (run lane_route_6)       45,375 (run lane_gp_6)
-top cells, synthesized     35,706 (run release_3)          35,645 (run release_3)
+top cells, synthesized     35,706 (run release_4)          35,645 (run release_4)
 =========================  ==============================  ==================================================
 
 Software uses the filter only when ``ID`` bit 0 is set, in a partition operation, as follows:
@@ -296,28 +297,28 @@ While a lane's built flag is clear, probe mode drops nothing, so a core reset be
 8. Checks
 =========
 
-The views rest on the runs in the following table, all of run release_2. There is no silicon.
+The views rest on the runs in the following table, all of run release_4. There is no silicon.
 
 =======================  ===========================  ===========================  ============================  ============================
 Check                    Lane, base                   Lane, final                  Tile, base                    Tile, final
 =======================  ===========================  ===========================  ============================  ============================
 sign-off, release bars   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks      SIGNOFF PASS, 30 checks       SIGNOFF PASS, 31 checks
-                                                                                                                 (after the record fix)
-setup, worst             +8.2 ps                      +7.8 ps                      +5.0 ps (func, SS)            +4.5 ps (func, SS)
-hold, worst              +6.4 ps                      +3.0 ps                      +7.0 ps (FF)                  +3.5 ps (FF)
+                                                                                   (after the record update)     (after the record updates)
+setup, worst             +8.2 ps                      +7.8 ps                      +5.6 ps (func, SS)            +5.3 ps (func, SS)
+hold, worst              +6.4 ps                      +3.0 ps                      +9.3 ps (FF)                  +5.6 ps (FF)
 LVS and DRC (sampled)    pass                         pass                         pass                          pass
 frozen against base      not applicable               ports, pins pass             not applicable                ports, pins, order, outline
                                                                                                                  pass
 static drop              Section 4                    Section 4                    Section 4                     Section 4
-flat timing              not applicable               not applicable               setup +5.0, hold +6.4 ps      setup +4.5, hold +3.5 ps
+flat timing              not applicable               not applicable               setup +5.6, hold +6.3 ps      setup +5.3, hold +5.6 ps
 clock insertion, skew    not applicable               not applicable               met, Section 3                met, Section 3
-scan shift               8 chains, 0 of 48 bits       8 chains, 0 of 48 bits       38 chains, 42,730 flops, 0    38 chains, 43,830 flops, 0
+scan shift               8 chains, 0 of 48 bits       8 chains, 0 of 48 bits       38 chains, 42,754 flops, 0    38 chains, 43,854 flops, 0
                          wrong                        wrong                        of 48 bits wrong              of 48 bits wrong
 four-state reset         814 cycles, 0 unknown        814 cycles, 0 unknown        899 clk, 327 hclk cycles, 0   899 clk, 327 hclk cycles, 0
                                                                                    unknown                       unknown
 =======================  ===========================  ===========================  ============================  ============================
 
-Nothing is open for release 1.0's layouts: ``signoff/pending`` is empty. The tiles of the current RTL, with the 32-bit egress counters, are not yet laid out and signed off (Section 1). The final tile's release sign-off in run release_2 failed on one recorded figure (its power, recorded without the lanes' share by an earlier run) and passed when run again on the same GDS once that figure was corrected.
+``signoff/pending`` is empty. Each tile's first release sign-off in run release_4 failed ``record`` alone, on figures that the 32-bit egress counters moved (the count of excepted endpoints in both tiles and the final tile's wire length), and passed when run again on the same GDS once those figures were recorded from the run's own layouts.
 The DRC deck draws a sample of windows, and the windows not drawn were not checked. Sign-off reported its antenna check as not applicable (the kit has no antenna rules).
 The tile's sign-off times the lanes through their Liberty views, which read hold out of a lane about 17 ps more optimistically than flat timing through the lanes' netlists and SPEF (DR-25); the tile's ECO round allows for it, and flat timing passes at both corners.
-The join filter's drop path has +20.6 ps of setup at the slow corner on the routed final lane, and +99.5 ps into the bank arbiter's write-request registers (``make filter-path``).
+The join filter's drop path has +20.6 ps of setup at the slow corner on the routed final lane, and +99.5 ps into the bank arbiter's write-request registers (``make filter-path`` on run release_4).

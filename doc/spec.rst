@@ -343,7 +343,7 @@ The lanes stand at (0, 0) R0, (0, 144.816) MX, (194.832, 0) MY and (194.832, 144
 ========
 
 The requirements estimate a lane at about 27,000 cells and the top at about 13,000 cells of its own, so about 121,000 cells are placed in the tile.
-Synthesis gives 61% more for the base lane and 175% more for the top (run release_3), and the routed tile of release 1.0 places 215,498 cells in the base revision and 225,673 in the final one (run release_2).
+Synthesis gives 61% more for the base lane and 175% more for the top (runs release_3 and release_4), and the routed tile places 216,020 cells in the base revision and 225,653 in the final one (run release_4).
 The counts below are standard cells. The SRAM macros (six in a lane, two at the top) are left out.
 
 14.1 Lane
@@ -387,7 +387,7 @@ Each further way adds a run head and a merge node, about 1,900 cells, so a 16-wa
 --------
 
 The top is synthesized with the lanes as black boxes.
-The following table gives its own cells by unit, for the base and the final revision, from the tiles' synthesis in run release_3 (``synth_stat.txt``).
+The following table gives its own cells by unit, for the base and the final revision, from the tiles' synthesis in run release_3 (``synth_stat.txt``), which run release_4 repeated cell for cell.
 
 =========================  ======  ======  ======  ==================================================================
 Unit                       Base    Final   Flops   Cause of the excess
@@ -413,40 +413,39 @@ Its register file differs only in one constant bit of ``ID``, which synthesis ma
 -----------------
 
 Placement, the clock tree and hold repair add buffers to the synthesized cells.
-The following table gives the placed cells of both routed revisions, from the lanes and tiles of run release_2, counted by ``make placed-cells`` (``flow/targets/placed_cells.tcl``): clock tree buffers are the buffers and inverters that drive a clock net, and the other kinds follow the instance names that ORFS gives.
+The following table gives the placed cells of both routed revisions, from the lanes and tiles of run release_4, counted by ``make placed-cells`` (``flow/targets/placed_cells.tcl``): clock tree buffers are the buffers and inverters that drive a clock net, and the other kinds follow the instance names that ORFS gives.
 
 =================================  =========  =========  =========  =========  =========  =========
 Cells                              Lane       Lane       Top        Top        Tile       Tile
                                    base       final      base       final      base       final
 =================================  =========  =========  =========  =========  =========  =========
-logic                              26,251     27,696     17,918     17,870     122,922    128,654
-flops                              8,106      8,381      10,306     10,306     42,730     43,830
-clock gates                        70         70         825        827        1,105      1,107
+logic                              26,251     27,696     18,211     18,163     123,215    128,947
+flops                              8,106      8,381      10,330     10,330     42,754     43,854
+clock gates                        70         70         824        826        1,104      1,106
 ties                               142        139        65         65         633        621
-synthesis inverters and buffers    4,388      4,451      3,559      3,560      21,111     21,364
-buffers of placement and repair    2,506      3,088      2,889      3,374      12,913     15,726
-port buffers                       384        388        430        388        1,966      1,940
-hold buffers                       750        770        1,721      1,638      4,721      4,718
-clock tree buffers                 944        1,056      651        742        4,427      4,966
-clock tree dummy loads             711        654        126        131        2,970      2,747
-**placed cells**                   44,252     46,693     38,490     38,901     215,498    225,673
+synthesis inverters and buffers    4,388      4,451      3,582      3,578      21,134     21,382
+buffers of placement and repair    2,506      3,088      2,907      3,012      12,931     15,364
+port buffers                       384        388        386        411        1,922      1,963
+hold buffers                       750        770        1,808      1,748      4,808      4,828
+clock tree buffers                 944        1,056      769        632        4,545      4,856
+clock tree dummy loads             711        654        130        116        2,974      2,732
+**placed cells**                   44,252     46,693     39,012     38,881     216,020    225,653
 estimate                           27,000     27,000     13,000     13,000     121,000    121,000
 tap cells                          3,105      3,105      3,596      3,596      16,016     16,016
-filler and decap cells             56,744     57,450     73,672     74,262     300,648    304,062
+filler and decap cells             56,744     57,450     74,205     74,028     301,181    303,828
 =================================  =========  =========  =========  =========  =========  =========
 
 The tile columns count four lanes and the top.
-Buffers added after synthesis make 26,997 of the base tile's 215,498 placed cells (13%) and 30,097 of the final tile's 225,673 (13%).
-Without them the base tile would place 188,501 cells, still 56% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
+Buffers added after synthesis make 27,180 of the base tile's 216,020 placed cells (13%) and 29,743 of the final tile's 225,653 (13%).
+Without them the base tile would place 188,840 cells, still 56% over the estimate, so the excess comes from the synthesized logic and not from the buffering.
 
-The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,700 at the top, and about 215,500 placed in the base tile (225,700 in the final one).
+The plan's size is corrected to these figures: about 43,400 synthesized cells a lane (45,400 with the filter), 35,700 at the top, and about 216,000 placed in the base tile (225,700 in the final one).
 Nothing was added to reach a size or left out to stay under one.
 
 15. Measured figures
 ====================
 
-The following table gives the figures of both revisions from run release_2, the run record of which names each step. Slacks are setup / hold in ps at each corner.
-The tiles of run release_2 have the egress's former 20-bit credit and skip counters; the lane figures stand for the current RTL, and the tile figures of the current RTL follow from run release_3 once it has signed the tiles off.
+The following table gives the figures of both revisions from run release_4, the run record of which names each step. Slacks are setup / hold in ps at each corner.
 
 .. csv-table::
    :header: "Figure", "Limit", "Base revision", "Final revision", "Source"
@@ -460,22 +459,22 @@ The tiles of run release_2 have the egress's former 20-bit credit and skip count
    "Lane starting utilization", "about 46% (base), 50% (final)", "48.64%", "50.75%", "flow/targets/utilization.py"
    "Lane setup / hold, func (ps)", "met", "SS +8.2 / +7.6; TT +33.2 / +13.7; FF +46.2 / +6.4", "SS +7.8 / +3.5; TT +38.7 / +8.8; FF +51.6 / +8.2", "sign-off"
    "Lane setup / hold, shift (ps)", "met", "SS +7331.8 / +7.2; TT +7464.3 / +13.3; FF +7533.0 / +6.4", "SS +7361.7 / +3.0; TT +7497.4 / +8.3; FF +7562.8 / +8.2", "sign-off"
-   "Tile setup / hold, func (ps)", "met", "SS +5.0 / +24.0; TT +204.9 / +16.0; FF +259.9 / +7.0", "SS +4.5 / +29.0; TT +211.6 / +16.8; FF +271.5 / +3.5", "sign-off"
-   "Tile setup / hold, shift (ps)", "met", "SS +6836.5 / +19.5; TT +7098.2 / +11.7; FF +7243.9 / +7.0", "SS +6736.8 / +10.2; TT +7023.3 / +11.4; FF +7181.6 / +3.5", "sign-off"
-   "Flat timing, func, slow", "met", "setup +5.0, hold +12.4 ps", "setup +4.5, hold +15.3 ps", "flow/targets/flat_timing.py"
-   "Flat timing, func, fast", "met", "setup +271.2, hold +6.4 ps", "setup +283.3, hold +3.5 ps", "flow/targets/flat_timing.py"
-   "Flat timing, shift, slow / fast", "met", "hold +12.4 / +6.4 ps", "hold +7.7 / +3.5 ps", "flow/targets/flat_timing.py"
-   "Clock insertion delay, flat", "at most 590 ps", "486.2 ps (slow), 327.6 ps (fast)", "496.7 ps (slow), 336.9 ps (fast)", "flow/targets/clock_insertion.py"
-   "Clock skew, flat", "at most 100 ps", "78.2 ps (slow), 57.3 ps (fast)", "68.3 ps (slow), 58.4 ps (fast)", "flow/targets/clock_insertion.py"
-   "Clock pin slew, worst", "at most 60 ps (typical)", "lane 28.0 ps, tile 40.7 ps", "lane 23.8 ps, tile 54.5 ps", "sign-off (clocks)"
-   "Static IR drop, VDD / VSS", "3% per rail, both levels added (0.5% lane, 2.5% top)", "lane 0.351% / 0.378%; top 1.350% / 1.647%; both 1.70% / 2.03%", "lane 0.336% / 0.362%; top 1.389% / 1.696%; both 1.73% / 2.06%", "sign-off (ir)"
-   "Power (typical, partition workload)", "none", "lane 42.7 mW, tile 195.2 mW", "lane 43.9 mW, tile 200.5 mW", "sign-off (power)"
-   "SLVT share of cells", "at most 28% per level and overall", "lane 22.93%, top 16.50%, tile 21.78%", "lane 22.91%, top 16.83%, tile 21.86%", "flow/targets/slvt_share.py"
+   "Tile setup / hold, func (ps)", "met", "SS +5.6 / +22.8; TT +225.7 / +16.3; FF +281.2 / +9.3", "SS +5.3 / +25.2; TT +214.8 / +16.4; FF +266.1 / +5.6", "sign-off"
+   "Tile setup / hold, shift (ps)", "met", "SS +6711.4 / +22.8; TT +6991.7 / +16.3; FF +7146.0 / +9.3", "SS +6760.1 / +25.2; TT +7032.0 / +16.4; FF +7182.4 / +5.6", "sign-off"
+   "Flat timing, func, slow", "met", "setup +5.6, hold +13.4 ps", "setup +5.3, hold +14.4 ps", "flow/targets/flat_timing.py"
+   "Flat timing, func, fast", "met", "setup +269.5, hold +6.3 ps", "setup +279.0, hold +5.6 ps", "flow/targets/flat_timing.py"
+   "Flat timing, shift, slow / fast", "met", "hold +13.4 / +6.3 ps", "hold +14.4 / +5.6 ps", "flow/targets/flat_timing.py"
+   "Clock insertion delay, flat", "at most 590 ps", "488.0 ps (slow), 329.9 ps (fast)", "487.0 ps (slow), 325.3 ps (fast)", "flow/targets/clock_insertion.py"
+   "Clock skew, flat", "at most 100 ps", "76.4 ps (slow), 61.1 ps (fast)", "76.4 ps (slow), 60.1 ps (fast)", "flow/targets/clock_insertion.py"
+   "Clock pin slew, worst", "at most 60 ps (typical)", "lane 28.0 ps, tile 44.0 ps", "lane 23.8 ps, tile 39.6 ps", "sign-off (clocks)"
+   "Static IR drop, VDD / VSS", "3% per rail, both levels added (0.5% lane, 2.5% top)", "lane 0.351% / 0.378%; top 1.349% / 1.647%; both 1.70% / 2.03%", "lane 0.336% / 0.362%; top 1.389% / 1.696%; both 1.73% / 2.06%", "sign-off (ir)"
+   "Power (typical, partition workload)", "none", "lane 42.7 mW, tile 195.3 mW", "lane 43.9 mW, tile 200.1 mW", "sign-off (power)"
+   "SLVT share of cells", "at most 28% per level and overall", "lane 22.93%, top 17.08%, tile 21.87%", "lane 22.91%, top 17.25%, tile 21.93%", "flow/targets/slvt_share.py"
    "Channel between lanes", "at most 12 um", "11.976 um", "11.976 um", "flow/targets/channels.py"
    "Pin sides and macro orientations", "as planned", "507 tile pins, 394 lane ports in place", "same", "flow/targets/pin_sides.py"
    "Same outline, pins and macros", "identical", "reference", "identical die, 396 lane and 509 tile pins, 6 macros a level", "flow/def_compare.py; sign-off (frozen)"
-   "Cells, synthesized", "lane about 27,000, top about 13,000", "lane 43,429, top 35,348", "lane 45,375, top 35,287", "sign-off (size)"
-   "Cells, placed", "about 121,000 in the tile", "lane 44,252, top 38,490, tile 215,498", "lane 46,693, top 38,901, tile 225,673", "``make placed-cells``"
-   "Scan shift, every chain", "0 bits wrong", "lane 8 chains, tile 38 chains (42,730 flops)", "lane 8 chains, tile 38 chains (43,830 flops)", "flow/scan_shift.py"
+   "Cells, synthesized", "lane about 27,000, top about 13,000", "lane 43,429, top 35,700", "lane 45,375, top 35,639", "sign-off (size)"
+   "Cells, placed", "about 121,000 in the tile", "lane 44,252, top 39,012, tile 216,020", "lane 46,693, top 38,881, tile 225,653", "``make placed-cells``"
+   "Scan shift, every chain", "0 bits wrong", "lane 8 chains, tile 38 chains (42,754 flops)", "lane 8 chains, tile 38 chains (43,854 flops)", "flow/scan_shift.py"
    "Four-state reset", "0 unknown", "lane 814 cycles, tile 899 clk and 327 hclk cycles, routed netlists", "same", "flow/xcheck.py"
-   "Sign-off at the release bars", "SIGNOFF PASS", "lane PASS (29), tile PASS (30)", "lane PASS (30), tile PASS (31), after the record fix", "signoff run --release"
+   "Sign-off at the release bars", "SIGNOFF PASS", "lane PASS (29), tile PASS (30), after the record update", "lane PASS (30), tile PASS (31), after the record update", "signoff run --release"

@@ -7,40 +7,33 @@ The base revision and the final revision, which adds a 256-bit join filter per l
 
 ![Tile floorplan](doc/images/tile_floorplan.png)
 
-*The routed base tile of run release_2 with its lane, drawn by flow/floorplan_picture.py (`make picture`): the four lanes with their six SRAMs each, the 56.16 um spine with the two window SRAMs, the 11.976 um channels, the top's cells shaded by unit and the supply straps faint.*
+*The routed base tile of run release_4 with its lane, drawn by flow/floorplan_picture.py (`make picture`): the four lanes with their six SRAMs each, the 56.16 um spine with the two window SRAMs, the 11.976 um channels, the top's cells shaded by unit and the supply straps faint.*
 
 ## Status
 
-The RTL of this commit is not yet signed off as laid out.
-Since release 1.0 the top level's egress holds the output credits and skips that the downstream partner sends in 32-bit counters, the range of the record counters (commit cc0ab41, interface Section 3.2).
-In release 1.0 they were 20 bits wide and saturated, so a partner that granted more than 1,048,575 credits, or skipped more than 1,048,575 records, ahead of the output lost the excess: the output hung, or too few records were dropped.
-The bench's long runs `egress_credits` and `egress_skips` (`make egress-counts`, a CI step) fail on release 1.0's egress and pass on this one, in both revisions.
-The lane is unchanged.
+Both revisions of both levels of this RTL are laid out and signed off at the release bars in run release_4 (`make signoff NUM_CORES=7` on commit 761ed0c, in a fresh clone with an empty build folder; record in `runs/release_4.rst`), with every project script and the DEF comparison passing.
+The top level's egress holds the output credits and skips that the downstream partner sends in 32-bit counters, the range of the record counters (commit cc0ab41, interface Section 3.2); the bench's long runs `egress_credits` and `egress_skips` (`make egress-counts`, a CI step) fail on release 1.0's 20-bit egress and pass on this one, in both revisions.
+The lane's RTL is unchanged, and both lanes repeat release 1.0's layouts and figures.
 
-Both revisions of `sjt_tile` are therefore to be laid out and signed off again, with the project's scripts and the DEF comparison.
-Run release_3 (`make signoff NUM_CORES=7` on commit cc0ab41, in a fresh clone with an empty build folder; `runs/release_3.rst`) was started for this.
-Both lanes are signed off for this commit: SIGNOFF PASS with 29 checks (base) and 30 checks (final, with frozen ports, pins, pin order and outline), the final lane's run started by hand with the graph's command; their layouts and figures repeat release 1.0's.
-Its base tile stopped in the clock-tree step: the step moved a tree buffer whose loads' centroid lay on a lane's halo to the south edge of that halo, which this placement put 2 um below the die, and the buffer's ten leaf nets then came up to 69 ps after the lanes' registers.
-Commit eef7a45 moves such a buffer to the nearest halo edge in the core; on the same placed tile the step then balances as in release 1.0 (top register nets at 445.7 to 483.3 ps against the lanes' 469.8 ps).
-When this README was written, both tiles had been built on eef7a45 through their clock trees (balanced, stamped) and global routes (no overflow) and were in detailed routing, which the session's stop ends. The lanes and the tiles' stages through the tree are kept by the build folder's stamps; the tiles' routes, ECO rounds and sign-off runs, and the project's scripts of both revisions, are still to run.
-On this machine the run's stages take 2.4 to 2.9 times as long as in run release_2 (the base lane's first detailed-route pass 29 min, against about 12 min), so the whole graph needs about 10 h, more than a working session.
-No tile of this RTL is signed off yet.
+Run release_4's graph ended after 5 h 20 min with "20 of 21 steps passed": both tiles' sign-off steps failed `record` alone, on figures that the wider egress moved past the record's bounds, while every other check passed.
+The base tile's count of excepted endpoints (22,944, recorded as 22,898; the record holds this count exactly) and the final tile's (22,948 against 22,902) grow by the data and scan-in pins of the 24 added counter flops, with the nine exceptions unchanged; the final tile's wire length (461,054 um) is 2.5% under the recorded 472,909 um, past the record's 2%.
+Each figure was recorded anew from the run's own layout with `signoff run ... --only CHECK --record` (commits 3d8fba8, 7dae6c4 and b579c9f), and each tile's sign-off step was then run again by hand on the same GDS, with the graph's command; the graph counted the base tile's second run, which ended before it did, and not the final tile's.
+So the layouts are signed off, but not by one unbroken `make signoff` run.
 
-Release 1.0 (commit 69390ff, tag `v1.0`, 20-bit egress) is the last signed-off layout.
-Run release_2 (`make signoff NUM_CORES=7` on commit e69f63f, in a fresh clone with an empty build folder; record in `runs/release_2.rst`) rebuilt its four layouts and ran every check in 3 h 47 min, with a verdict of 20 of 21 steps: the final tile's sign-off failed `record` alone, on a recorded power figure that an earlier `--record` run had written without the lanes' share; commit 2d869dc corrected that figure and the step, run again by hand on the same GDS, passed.
-
-| Level | Revision | Sign-off at the release bars (release 1.0, run release_2) | Project scripts (run release_2) |
+| Level | Revision | Sign-off at the release bars (run release_4) | Project scripts (run release_4) |
 |---|---|---|---|
 | `sjt_lane` | base | SIGNOFF PASS, 29 checks | scan shift, four-state and DEF comparison pass |
 | `sjt_lane` | final | SIGNOFF PASS, 30 checks (frozen ports, pins, pin order and outline among them) | scan shift, four-state, DEF comparison and filter path pass |
-| `sjt_tile` | base | SIGNOFF PASS, 30 checks, without a swap round | flat timing and every target, scan shift, four-state and DEF comparison pass |
-| `sjt_tile` | final | SIGNOFF PASS, 31 checks (frozen ports, pins, pin order and outline among them), in the step run again after the record fix; the run's own step failed `record` only | flat timing and every target, scan shift, four-state and DEF comparison pass |
+| `sjt_tile` | base | SIGNOFF PASS, 30 checks, without a swap round, in the step run again after the record update | flat timing and every target, scan shift, four-state and DEF comparison pass |
+| `sjt_tile` | final | SIGNOFF PASS, 31 checks (frozen ports, pins, pin order and outline among them), without a swap round, in the step run again after the record updates | flat timing and every target, scan shift, four-state and DEF comparison pass |
+
+Release 1.0 (commit 69390ff, tag `v1.0`) is the previous signed-off layout; its tiles hold the former 20-bit egress counters.
+The project keeps no ECO script or metal patch for release 1.0's layouts: run release_4 rebuilt all four layouts with the project's flow, every layout stage inside `make signoff`.
 
 ## Targets
 
 The following table gives the specification's targets, as the requirements give them, for both revisions.
-Every figure is from run release_2 (`make signoff` on commit e69f63f, `runs/release_2.rst`), that is from release 1.0, whose top has the 20-bit egress; slacks are setup / hold in ps at each corner.
-The lane figures stand for this commit too, since the lane's RTL and flow are unchanged; the tile figures of this commit's RTL are open until run release_3 has signed its tiles off.
+Every figure is from run release_4 (`make signoff` on commit 761ed0c, `runs/release_4.rst`), the tiles' sign-off figures from the steps run again after the record updates, on the same GDS; slacks are setup / hold in ps at each corner.
 The tile's sign-off times the lanes through their Liberty views, flat timing through their netlists and SPEF.
 
 | Target | Limit | Base revision | Final revision | Source | State |
@@ -53,36 +46,36 @@ The tile's sign-off times the lanes through their Liberty views, flat timing thr
 | Lane starting utilization | about 46% (base), 50% (final) | 48.64% | 50.75% | flow/targets/utilization.py | see below |
 | Lane setup / hold, func (ps) | met | SS +8.2 / +7.6; TT +33.2 / +13.7; FF +46.2 / +6.4 | SS +7.8 / +3.5; TT +38.7 / +8.8; FF +51.6 / +8.2 | sign-off | met |
 | Lane setup / hold, shift (ps) | met | SS +7331.8 / +7.2; TT +7464.3 / +13.3; FF +7533.0 / +6.4 | SS +7361.7 / +3.0; TT +7497.4 / +8.3; FF +7562.8 / +8.2 | sign-off | met |
-| Tile setup / hold, func (ps) | met | SS +5.0 / +24.0; TT +204.9 / +16.0; FF +259.9 / +7.0 | SS +4.5 / +29.0; TT +211.6 / +16.8; FF +271.5 / +3.5 | sign-off | met |
-| Tile setup / hold, shift (ps) | met | SS +6836.5 / +19.5; TT +7098.2 / +11.7; FF +7243.9 / +7.0 | SS +6736.8 / +10.2; TT +7023.3 / +11.4; FF +7181.6 / +3.5 | sign-off | met |
-| Flat timing, func, slow | met | setup +5.0, hold +12.4 ps | setup +4.5, hold +15.3 ps | flow/targets/flat_timing.py | met |
-| Flat timing, func, fast | met | setup +271.2, hold +6.4 ps | setup +283.3, hold +3.5 ps | flow/targets/flat_timing.py | met |
-| Flat timing, shift, slow / fast | met | hold +12.4 / +6.4 ps | hold +7.7 / +3.5 ps | flow/targets/flat_timing.py | met |
-| Clock insertion delay, flat | at most 590 ps | 486.2 ps (slow), 327.6 ps (fast) | 496.7 ps (slow), 336.9 ps (fast) | flow/targets/clock_insertion.py | met |
-| Clock skew, flat | at most 100 ps | 78.2 ps (slow), 57.3 ps (fast) | 68.3 ps (slow), 58.4 ps (fast) | flow/targets/clock_insertion.py | met |
-| Clock pin slew, worst | at most 60 ps (typical) | lane 28.0 ps, tile 40.7 ps | lane 23.8 ps, tile 54.5 ps | sign-off (clocks) | met |
-| Static IR drop, VDD / VSS | 3% per rail, both levels added (0.5% lane, 2.5% top) | lane 0.351% / 0.378%; top 1.350% / 1.647%; both 1.70% / 2.03% | lane 0.336% / 0.362%; top 1.389% / 1.696%; both 1.73% / 2.06% | sign-off (ir) | met |
-| Power (typical, partition workload) | none | lane 42.7 mW, tile 195.2 mW | lane 43.9 mW, tile 200.5 mW | sign-off (power) | recorded |
-| SLVT share of cells | at most 28% per level and overall | lane 22.93%, top 16.50%, tile 21.78% | lane 22.91%, top 16.83%, tile 21.86% | flow/targets/slvt_share.py | met |
+| Tile setup / hold, func (ps) | met | SS +5.6 / +22.8; TT +225.7 / +16.3; FF +281.2 / +9.3 | SS +5.3 / +25.2; TT +214.8 / +16.4; FF +266.1 / +5.6 | sign-off | met |
+| Tile setup / hold, shift (ps) | met | SS +6711.4 / +22.8; TT +6991.7 / +16.3; FF +7146.0 / +9.3 | SS +6760.1 / +25.2; TT +7032.0 / +16.4; FF +7182.4 / +5.6 | sign-off | met |
+| Flat timing, func, slow | met | setup +5.6, hold +13.4 ps | setup +5.3, hold +14.4 ps | flow/targets/flat_timing.py | met |
+| Flat timing, func, fast | met | setup +269.5, hold +6.3 ps | setup +279.0, hold +5.6 ps | flow/targets/flat_timing.py | met |
+| Flat timing, shift, slow / fast | met | hold +13.4 / +6.3 ps | hold +14.4 / +5.6 ps | flow/targets/flat_timing.py | met |
+| Clock insertion delay, flat | at most 590 ps | 488.0 ps (slow), 329.9 ps (fast) | 487.0 ps (slow), 325.3 ps (fast) | flow/targets/clock_insertion.py | met |
+| Clock skew, flat | at most 100 ps | 76.4 ps (slow), 61.1 ps (fast) | 76.4 ps (slow), 60.1 ps (fast) | flow/targets/clock_insertion.py | met |
+| Clock pin slew, worst | at most 60 ps (typical) | lane 28.0 ps, tile 44.0 ps | lane 23.8 ps, tile 39.6 ps | sign-off (clocks) | met |
+| Static IR drop, VDD / VSS | 3% per rail, both levels added (0.5% lane, 2.5% top) | lane 0.351% / 0.378%; top 1.349% / 1.647%; both 1.70% / 2.03% | lane 0.336% / 0.362%; top 1.389% / 1.696%; both 1.73% / 2.06% | sign-off (ir) | met |
+| Power (typical, partition workload) | none | lane 42.7 mW, tile 195.3 mW | lane 43.9 mW, tile 200.1 mW | sign-off (power) | recorded |
+| SLVT share of cells | at most 28% per level and overall | lane 22.93%, top 17.08%, tile 21.87% | lane 22.91%, top 17.25%, tile 21.93% | flow/targets/slvt_share.py | met |
 | Channel between lanes | at most 12 um | 11.976 um | 11.976 um | flow/targets/channels.py | met |
 | Pin sides and macro orientations | as planned | 507 tile pins, 394 lane ports in place | same | flow/targets/pin_sides.py | met |
 | Same outline, pins and macros | identical | reference | identical die, 396 lane and 509 tile pins, 6 macros a level | flow/def_compare.py; sign-off (frozen) | met |
-| Cells, synthesized | lane about 27,000, top about 13,000 | lane 43,429, top 35,348 | lane 45,375, top 35,287 | sign-off (size) | over estimate |
-| Cells, placed | about 121,000 in the tile | lane 44,252, top 38,490, tile 215,498 | lane 46,693, top 38,901, tile 225,673 | `make placed-cells` | over estimate |
-| Scan shift, every chain | 0 bits wrong | lane 8 chains, tile 38 chains (42,730 flops) | lane 8 chains, tile 38 chains (43,830 flops) | flow/scan_shift.py | met |
+| Cells, synthesized | lane about 27,000, top about 13,000 | lane 43,429, top 35,700 | lane 45,375, top 35,639 | sign-off (size) | over estimate |
+| Cells, placed | about 121,000 in the tile | lane 44,252, top 39,012, tile 216,020 | lane 46,693, top 38,881, tile 225,653 | `make placed-cells` | over estimate |
+| Scan shift, every chain | 0 bits wrong | lane 8 chains, tile 38 chains (42,754 flops) | lane 8 chains, tile 38 chains (43,854 flops) | flow/scan_shift.py | met |
 | Four-state reset | 0 unknown | lane 814 cycles, tile 899 clk and 327 hclk cycles, routed netlists | same | flow/xcheck.py | met |
-| Sign-off at the release bars | SIGNOFF PASS | lane PASS (29), tile PASS (30) | lane PASS (30), tile PASS (31), after the record fix | signoff run --release | met |
-| Turnaround | both revisions rebuilt and signed off within a working session | 3 h 47 min for all four layouts, every sign-off run and script, at seven threads a step, two steps at a time (run release_2); about 10 h on this session's machine, whose stages take 2.4 to 2.9 times as long (run release_3) | | `make signoff` | met on run release_2's machine, not on this one |
-| CI | about 20 minutes | 20 min 55 s, twelve steps, beside run release_3 at the lowest priority (not timed alone) | | `.ci/run`, CI trial of commit fdfb546 | met |
+| Sign-off at the release bars | SIGNOFF PASS | lane PASS (29), tile PASS (30), after the record update | lane PASS (30), tile PASS (31), after the record updates | signoff run --release | met |
+| Turnaround | both revisions rebuilt and signed off within a working session | 5 h 20 min for all four layouts, every sign-off run and script, at seven threads a step, two steps at a time (run release_4; 3 h 47 min in run release_2 on a faster machine, about 10 h estimated for run release_3's slower one), plus 32 min and 37 min for the two tile sign-off steps run again after the record updates | | `make signoff` | met |
+| CI | about 20 minutes | 19 min 26 s, twelve steps | | `.ci/run`, the CI run of commit 761ed0c | met |
 
 The requirements put the base revision's starting utilization at about 46%, four points under the final revision's 50%. Both revisions share the outline that the final revision sets at 50%, and the join filter adds 1,946 cells (4.5%) to the lane rather than the 8% or so that the two figures imply, so the base lane starts at 48.64% (specification, Section 14).
 
-Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), the tile's tree buffers kept off the macros' halos inside the core (commit eef7a45), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, the hand-off views of both revisions and levels (`make handoff-revision` for each revision on run release_2), RTL freeze, and `make signoff` run whole from an empty build folder.
-Open: both revisions of `sjt_tile` laid out and signed off for this commit's RTL, with the project's scripts and the DEF comparison (run release_3, above); for release 1.0, no single `make signoff` run of the tagged commit itself passed all 21 steps (run release_2's verdict was 20 of 21).
-Further weaknesses: on this session's machine `make signoff` needs about 10 h, more than a working session (run release_3), and a `make signoff` started again routes the tiles and runs their ECO rounds anew, since those steps use ORFS's `do-` targets and only the stages through the tree are stamped; the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass (about 10 min a pass at the lane for 156 changed nets), which costs 32 min on the final lane and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read; a DRT-1231 pin without access point costs the base tile's ECO round a second attempt (11 min in run release_2); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
+Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), the tile's tree buffers kept off the macros' halos inside the core (commit eef7a45), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, RTL freeze, `make signoff` run whole from an empty build folder, and both revisions of both levels of this RTL laid out and signed off at the release bars with every project script and the DEF comparison (run release_4).
+Open: no single `make signoff` run has passed every step unbroken, for this commit (run release_4: 20 of 21, both tiles' first sign-off runs failing `record` on figures that the change moved) or for release 1.0 (run release_2: 20 of 21).
+The hand-off views were written by `make handoff-revision` for each revision on run release_4's layouts, and the log shows a fault in the tile's Liberty views: `flow/scripts/block_views.tcl` reads the tile's flat database, whose instance and net names hold the hierarchy's slashes, and the tile's SPEF names them hierarchically. OpenSTA therefore finds 33,074 of the tile's drivers without parasitics and 5,645 with only some of them (a diagnostic session with `report_parasitic_annotation` on the base tile's fast corner, after the STA-1648 and STA-1650 warnings in the hand-off log). The tile's `sjt_tile_CORNER.lib` views thus time most top nets without their wires, and their delays read short; the lane's views are annotated in full. The same script wrote release 1.0's views. The tile's sign-off, the flat timing and the tile's own flow do not read these views, and their figures stand. The fault is not mended here.
+Further weaknesses: `make signoff` took 5 h 20 min on this session's machine and was estimated at about 10 h on run release_3's, and a `make signoff` started again routes the tiles and runs their ECO rounds anew, since those steps use ORFS's `do-` targets and only the stages through the tree are stamped; the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass, which costs 42 min of the final lane's build in run release_4 (156 changed nets) and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); in run release_2 the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read (in run release_4 the route lost nothing: +5.3 ps after repair and after the route); a DRT-1231 pin without access point costs an ECO round an attempt (two of the final tile's three attempts in run release_4); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
 
-Turnaround (run release_2, seven threads a step, two steps at a time): both lanes' synthesis 2 min, their trees 7 min, the base lane's GDS after 1 h 8 min and the final lane's after 1 h 49 min (its ECO round 34 min of it), the base tile 43 min to its detailed route and 44 min for its ECO round (two attempts), the final tile 50 min and 28 min, a lane's release sign-off 9 min and a tile's 28 min, and the project's scripts of each revision 7 to 11 min beside the other revision's work. The final lane, the final tile and its sign-off are the longest chain: 3 h 47 min from an empty build folder to the last script.
-Run release_3, on this session's machine, took 329 s for both lanes' synthesis (129 s in run release_2), 1,124 s and 1,254 s for the lanes' trees (386 s and 436 s, with a CI trial beside it at the lowest priority) and 29 min for the base lane's first detailed-route pass (about 12 min), with the same results: the base lane's global route (442,608 um) and its router's markers after the first pass (17,752) equal run release_1's.
+Turnaround (run release_4, seven threads a step, two steps at a time): both lanes' synthesis 3 min, their trees 10 and 11 min, the base lane's GDS after 1 h 32 min and the final lane's after 2 h 26 min (its ECO round's route 42 min of it), the base tile 60 min to its detailed route and 32 min for its ECO round (one attempt), the final tile 61 min and 59 min (three attempts), a lane's release sign-off 11 to 12 min and a tile's 32 to 37 min, and the project's scripts 2 to 7 min each beside the other work. The final lane, the final tile and its sign-off are the longest chain: 5 h 20 min from an empty build folder to the last script. Run release_2, on a faster machine, took 3 h 47 min for the same graph.
 
 ## Use
 
@@ -91,7 +84,7 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 
 | Target | What it does |
 |---|---|
-| `make ci` | the checks above, about 21 minutes (CI trial of commit fdfb546, beside a release run, at low priority) |
+| `make ci` | the checks above, about 21 minutes (CI trial of commit fdfb546, beside a release run, at low priority; 19 min 26 s in the CI run of commit 761ed0c) |
 | `make gp-lane`, `make gp-lane-final` | lane synthesis, floorplan and global placement |
 | `make tile-gp`, `make tile-gp-final` | tile with the lanes as placed abstracts |
 | `make finish-lane`, `make tile-finish` | the base revision of each level to GDS (`-final` targets for the final revision) |
