@@ -19,6 +19,7 @@ Run release_4's graph ended after 5 h 20 min with "20 of 21 steps passed": both 
 The base tile's count of excepted endpoints (22,944, recorded as 22,898; the record holds this count exactly) and the final tile's (22,948 against 22,902) grow by the data and scan-in pins of the 24 added counter flops, with the nine exceptions unchanged; the final tile's wire length (461,054 um) is 2.5% under the recorded 472,909 um, past the record's 2%.
 Each figure was recorded anew from the run's own layout with `signoff run ... --only CHECK --record` (commits 3d8fba8, 7dae6c4 and b579c9f), and each tile's sign-off step was then run again by hand on the same GDS, with the graph's command; the graph counted the base tile's second run, which ended before it did, and not the final tile's.
 So the layouts are signed off, but not by one unbroken `make signoff` run.
+The commits after 761ed0c change only the sign-off record (`runs/signoff.csv`), run records and documents, none of which the layouts read.
 
 | Level | Revision | Sign-off at the release bars (run release_4) | Project scripts (run release_4) |
 |---|---|---|---|
