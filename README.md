@@ -74,7 +74,7 @@ The requirements put the base revision's starting utilization at about 46%, four
 Closed: the specification, interface and design review (DR-1 to DR-25), the Murphi and reference models, the full RTL of both revisions, the testbench (eleven sign-off runs in both revisions, among them the join filter at full rate with its drop counter and resets between build and probe, and two long egress runs with more than 2^20 credits and skipped records), the egress's 32-bit credit and skip counters (commit cc0ab41), the tile's tree buffers kept off the macros' halos inside the core (commit eef7a45), mutants and coverage above their bars, scan chains stitched gate by gate, the SRAM grids clear of the signal pins and feeding every rail, the top grid, the cloned clock gates, `scan_en` timed in shift mode at both levels, the ECO round's hold buffers, setup repair and late swaps with routing confined to the changed nets, the lanes' arcs derated for the tile's hold repair, the final revision's flow with frozen pins and the DEF comparison, the tile built on the routed lane's views and abstract, RTL freeze, `make signoff` run whole from an empty build folder, and both revisions of both levels of this RTL laid out and signed off at the release bars with every project script and the DEF comparison (run release_4).
 Open: no single `make signoff` run has passed every step unbroken, for this commit (run release_4: 20 of 21, both tiles' first sign-off runs failing `record` on figures that the change moved) or for release 1.0 (run release_2: 20 of 21).
 The hand-off views were written by `make handoff-revision` for each revision on run release_4's layouts, and the log shows a fault in the tile's Liberty views: `flow/scripts/block_views.tcl` reads the tile's flat database, whose instance and net names hold the hierarchy's slashes, and the tile's SPEF names them hierarchically. OpenSTA therefore finds 33,074 of the tile's drivers without parasitics and 5,645 with only some of them (a diagnostic session with `report_parasitic_annotation` on the base tile's fast corner, after the STA-1648 and STA-1650 warnings in the hand-off log). The tile's `sjt_tile_CORNER.lib` views thus time most top nets without their wires, and their delays read short; the lane's views are annotated in full. The same script wrote release 1.0's views. The tile's sign-off, the flat timing and the tile's own flow do not read these views, and their figures stand. The fault is not mended here.
-Further weaknesses: `make signoff` took 5 h 20 min on this session's machine and was estimated at about 10 h on run release_3's, and a `make signoff` started again routes the tiles and runs their ECO rounds anew, since those steps use ORFS's `do-` targets and only the stages through the tree are stamped; the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass, which costs 42 min of the final lane's build in run release_4 (156 changed nets) and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); in run release_2 the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read (in run release_4 the route lost nothing: +5.3 ps after repair and after the route); a DRT-1231 pin without access point costs an ECO round an attempt (two of the final tile's three attempts in run release_4); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
+Further weaknesses: `make signoff` took 5 h 20 min on run release_4's machine and was estimated at about 10 h on run release_3's slower one, and a `make signoff` started again routes the tiles and runs their ECO rounds anew, since those steps use ORFS's `do-` targets and only the stages through the tree are stamped; the long egress runs stand outside the sign-off bench, whose mutants and gate-level starts would repeat them, so sign-off's mutant and coverage figures do not count them; the ECO round's detailed route walks the whole block in every pass, which costs 42 min of the final lane's build in run release_4 (156 changed nets) and is on the longest chain; the lane's ECO round adds hold buffers to its margin once slew repair makes it reroute, although its worst hold endpoint does not move with them (62 buffers in the final lane); in run release_2 the final tile's ECO route took 43 ps from the repaired merge paths, which the late swaps gave back, and why was not read (in run release_4 the route lost nothing: +5.3 ps after repair and after the route); a DRT-1231 pin without access point costs an ECO round an attempt (two of the final tile's three attempts in run release_4); sign-off's DRC draws a sample of windows; one control mutant of the tile survives the bench (a lane's run enable loaded one cycle early), which `make mutant-proof` proves equivalent at the tile.
 
 Turnaround (run release_4, seven threads a step, two steps at a time): both lanes' synthesis 3 min, their trees 10 and 11 min, the base lane's GDS after 1 h 32 min and the final lane's after 2 h 26 min (its ECO round's route 42 min of it), the base tile 60 min to its detailed route and 32 min for its ECO round (one attempt), the final tile 61 min and 59 min (three attempts), a lane's release sign-off 11 to 12 min and a tile's 32 to 37 min, and the project's scripts 2 to 7 min each beside the other work. The final lane, the final tile and its sign-off are the longest chain: 5 h 20 min from an empty build folder to the last script. Run release_2, on a faster machine, took 3 h 47 min for the same graph.
 
